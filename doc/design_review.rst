@@ -1,0 +1,185 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it and
+recomputing its budgets. The architecture changes that followed were reviewed again in the same way. Each row gives
+the failing case, its severity, the fix or the reason for none, and the bench run or flow run that covers it. Bench
+runs are named by their plusargs, and every bench run compares the unit with the reference model.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A pair holds for a bank conflict, a decode stall or a miss. The target-table address moves on, or ``ce_in``
+       drops and the model returns X, so the next pair is taken from the wrong row. The tag outputs of a held pair
+       are lost in the same way.
+     - high
+     - No macro output is used from a read with ``ce_in`` low. At every hold the table and tag macros are read again
+       at the same address.
+     - Bench runs ``+test=conflict`` (a conflicting pair in a trained stream), ``+test=stall`` (``dec_ready`` low
+       for five cycles) and ``+test=miss``, in four-state simulation.
+   * - DR-2
+     - A 12-instruction loop is entered by a redirect. Pair 1 always came from the sequential successor, so the back
+       edge was mispredicted on every iteration.
+     - high
+     - The table read at the edge that loads pair 0 is indexed by the redirect's own block and looks for a one-ahead
+       entry, trained through ``upd_one_ahead``.
+     - Bench run ``+test=redirect``, in which the loop runs 200 iterations and draws no redirect once trained.
+   * - DR-3
+     - At full rate every cycle reads the table, so a buffered update never found an idle cycle and ``upd_ready``
+       stayed low for the whole run.
+     - high
+     - Changed after the second review, see DR-3 in that table.
+     - Bench run ``+test=update``.
+   * - DR-4
+     - With ``dec_ready`` registered, a group taken at one edge was offered again in the next cycle and taken twice,
+       or the rate halved when valid dropped after each transfer.
+     - medium
+     - ``dec_ready`` alone is not registered and drives the output register enable, the read pointer and the bypass
+       select directly, in about 650 ps of the 710 ps its budget leaves.
+     - Bench run ``+test=workload``, whose scoreboard rejects a repeated group, at 1000 groups per 1000 cycles.
+   * - DR-5
+     - With groups queued and ``dec_ready`` high, decode took one group of the old path in the cycle after a redirect
+       was accepted.
+     - medium
+     - ``dec_valid`` is gated by the redirect port register.
+     - Bench run ``+test=redirect`` with a full queue. No transfer is made in the cycle after the accepting edge, and the
+       next transfer is the redirect's group.
+   * - DR-6
+     - After ``rst_n`` alone the unit's credit count is zero while the L2 believes both credits are given, so the
+       first miss waits forever.
+     - high
+     - The unit drives ``refill_rst_n`` from a flip-flop after its reset synchronizer, and the L2 resets its end of
+       the channel with it.
+     - Bench run ``+test=reset`` with ``rst_n`` alone when idle, with a request outstanding and with a reply arriving
+       during reset, then a miss that is served with no protocol error.
+   * - DR-7
+     - With a synchronous TAP reset, holding ``trst_n`` low with ``tck`` stopped reset nothing and MBIST ran on.
+       After release, a synchronizer swallowed the first TMS edges.
+     - high
+     - The TAP controller, instruction register, ``MBIST_CTRL`` and ``jtag_tdo_en`` are cleared directly by
+       ``trst_n``.
+     - Bench run ``+test=tap`` with ``trst_n`` asserted and ``tck`` stopped during MBIST, then IDCODE read with TMS acting from
+       the first edge.
+   * - DR-8
+     - A refill request goes out, MBIST starts two cycles later and owns the macros, and the response beats, which
+       have no flow control, are dropped. The entry stays reserved, and a second such start leaks the other one.
+     - medium
+     - On a start, fetch stops and the engine takes the macros only after every outstanding refill has returned both
+       beats, which are discarded.
+     - Bench run ``+test=mbist`` with a start two cycles after a request, with the L2 replying during the drain. The line
+       is then fetched and served again, with no fail bit and no protocol error.
+   * - DR-9
+     - A miss on line L sends a request, software rewrites L and writes invalidate-all, the sweep passes the set, and
+       the old data then arrives and is written valid. Stale code is fetched without error.
+     - medium
+     - Invalidate-all marks every fill in flight as discarded, so its beats are taken, its credit returns and no tag
+       is written. The APB write completes when the sweep ends.
+     - Bench run ``+test=apb`` with the same sequence, followed by a second request for L and delivery of the new code.
+   * - DR-10
+     - The slot under the centre column is 45 by 31.8 µm (about 1,430 µm²) and cannot hold the 2,700 µm² of fetch
+       queue, decode registers, merger and predecode.
+     - high
+     - The fetch queue and decode registers are bit-sliced along the south band from about x 90 to 225, each decode
+       pin below its slice.
+     - Global placement in CI, with the density of the centre bins.
+   * - DR-11
+     - The size figures gave 1,100 cells per queue entry and 4,400 cells between depths 8 and 16, which disagree.
+     - medium
+     - An entry is about 570 cells and 165 µm², and the unit about 44,000 cells. ``FQ_DEPTH`` is set within 8 to 16
+       at the first synthesis to come nearest 50,000, and otherwise the planned size follows the measured one, with
+       no logic added.
+     - First synthesis, with the fetch queue's cell count and area per entry.
+   * - DR-12
+     - Sign-off adds the requirement's macro estimates to the clock energy in each macro's Liberty (about 2.15 mW at
+       800 MHz), so it counts about 47 mW of macro power where the requirement counts 16.8 mW.
+     - medium
+     - None to the limit, which is stricter than the requirement. The power grid is sized for the larger current.
+     - ``signoff run --only power,ir`` on the first routed database, reading macro power and drop.
+   * - DR-13
+     - Two bank groups of 45.44 µm from x 45 overlap the centre column by 0.88 µm.
+     - low
+     - Each bank group is 45.4 µm wide from x 44, and the centre column starts at x 135.
+     - The floorplan stage's placement check, and sign-off's macro check.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV2-1
+     - A pair has read its tags when invalidate-all or an MBIST start arrives. It either reads its data after the
+       sweep, so stale code passes the command, or is dropped with the stage, so the fetch stream loses a group
+       without a redirect.
+     - high
+     - Pairs that have not reached the merge stage are squashed, and after the sweep fetch restarts from the oldest
+       of them, which misses and requests its line again. Groups already merged or queued are delivered.
+     - Bench runs ``+test=apb`` and ``+test=mbist``, both under traffic.
+   * - RV2-2
+     - The table's index and 15-bit partial tag alias, so a hit can predict a pair that does not follow the group
+       before it. The plan did not say which PCs the back end checks, so a wrong sequential continuation could be
+       executed.
+     - high
+     - The back end checks ``dec_pc`` of every group, and ``dec_target_pc`` at the split, against the actual next PC,
+       branch or not, and redirects on any difference. An alias then costs one redirect.
+     - Bench run ``+test=random``, with aliasing entries trained through the update port and a back-end model that
+       applies the rule.
+   * - RV2-3
+     - The macros are black boxes to scan and read X in simulation, so capture cannot observe the address, steering
+       and write logic before them, and the flip-flops after them capture X.
+     - medium
+     - Each wrapper has a bypass register, clocked only in test mode, that captures the write data folded with
+       address, ``ce`` and ``we``, and drives the read data in test mode.
+     - Scan shift simulation through every chain, and sign-off timing in the capture mode.
+   * - RV2-4
+     - A one-ahead entry and a two-ahead entry of the same block shared one row, so training one evicted the other,
+       and a loop entered by a redirect kept mispredicting.
+     - medium
+     - The kind is XORed into bit 7 of the index, and a hit needs the kind looked for.
+     - Bench run ``+test=update``, with both kinds trained for one block.
+   * - RV2-5
+     - Pair 0 had no exit slot or taken flag for B, so a taken branch in B was never predicted after a redirect and
+       cost a second redirect.
+     - medium
+     - ``redir_b_exit`` and ``redir_b_taken`` describe B, whether B is the taken target or the sequential block.
+     - Bench run ``+test=redirect``.
+   * - RV2-6
+     - The DR-3 fix gave a buffered update the next table cycle and used the sequential successor for that cycle's
+       prediction. A trained loop then mispredicted once per update, and the predicted stream depended on update
+       timing that the reference model cannot follow.
+     - medium
+     - The DR-3 fix is changed as in the next row.
+     - Bench run ``+test=update``.
+   * - DR-3
+     - As in the first review. The first fix is withdrawn by RV2-6.
+     - high
+     - A buffered update is written in the first table cycle that no prediction needs: a stream hold, the cycle
+       discarded by an accepted redirect, or an idle unit. If none comes within 16 cycles, the stream holds for
+       exactly one cycle to write it. No prediction is replaced.
+     - Bench run ``+test=update`` with ``upd_valid`` held high on the workload. Every update is written within 17
+       cycles, the stream equals the model's and at most one cycle is lost per update. Bench run ``+test=workload``
+       keeps 1000 groups per 1000 cycles.
+   * - RV2-7
+     - The fill buffer as a fifth crossbar source adds 2 x 512 bits of crossbar in the most congested band, to save
+       only the few cycles of a write burst per miss against an L2 latency of tens of cycles.
+     - low
+     - Dropped. The fill buffer feeds only the data macros, and a waiting pair replays from the tag stage after its
+       fill has written the cache.
+     - Bench run ``+test=miss``.
