@@ -1,0 +1,17 @@
+source /opt/signoff/sdc.tcl
+
+set clk_period 1250
+source constraints/clocks.tcl
+
+# at-speed capture
+# test_mode bypasses the reset synchronizers and opens the clock gates, and scan_en is low for the two capture pulses
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/derates.tcl
+source constraints/ports.tcl
+
+# idle scan ports
+# scan_en is held low, so the chains never shift and the scan ports carry no data at speed
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]

@@ -1,0 +1,17 @@
+source /opt/signoff/sdc.tcl
+
+set clk_period 1250
+source constraints/clocks.tcl
+
+# functional operation
+# test_mode and scan_en are tied low by the chip outside of test
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/derates.tcl
+source constraints/ports.tcl
+
+# idle scan ports
+# scan_en is held low, so the chains never shift and the scan ports carry no data in this mode
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]

@@ -1,0 +1,79 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := build/flow
+FLOW_THREADS ?= 8
+FLOW_MODES := func shift capture mbist
+export FLOW_HOME FLOW_BUILD FLOW_THREADS
+
+# synthesis through the stock flow
+# DFFHQx4 has no scan twin, and the platform replaces a DONT_USE_CELLS set in the design's config
+ORFS_WORK := $(CURDIR)/$(FLOW_BUILD)/orfs
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       PROJECT_DIR=$(CURDIR) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(ORFS_DONT_USE)"
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/ifu/base
+
+OPENROAD := openroad -exit -no_splash -threads $(FLOW_THREADS)
+
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/func.sdc constraints/clocks.tcl \
+                constraints/derates.tcl constraints/ports.tcl
+STAGE_SETUP := flow/setup.tcl
+FLOORPLAN_INPUTS := $(FLOW_BUILD)/synth.v flow/floorplan.tcl $(STAGE_SETUP)
+PDN_INPUTS := $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(STAGE_SETUP)
+SCAN_INPUTS := $(FLOW_BUILD)/pdn.odb flow/scan_replace.tcl $(STAGE_SETUP) constraints/func.sdc
+PLACE_INPUTS := $(FLOW_BUILD)/scan.odb flow/place.tcl $(STAGE_SETUP) constraints/func.sdc constraints/clocks.tcl \
+                constraints/derates.tcl constraints/ports.tcl
+
+# content stamps
+# a stamp is rewritten only when the digest of its inputs changes, so a stage reruns on content and not on file times
+define stamp
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@{ echo "$(ORFS_DONT_USE)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan pdn scan place check-floorplan FORCE
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+pdn: $(FLOW_BUILD)/pdn.odb
+scan: $(FLOW_BUILD)/scan.odb
+place: $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/reports/place_$(mode).txt)
+
+$(FLOW_BUILD)/synth.sum: FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+
+$(FLOW_BUILD)/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOW_BUILD)/pdn.sum: $(PDN_INPUTS) FORCE
+	$(call stamp,$(PDN_INPUTS))
+
+$(FLOW_BUILD)/scan.sum: $(SCAN_INPUTS) FORCE
+	$(call stamp,$(SCAN_INPUTS))
+
+$(FLOW_BUILD)/place.sum: $(PLACE_INPUTS) FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.sum
+	rm -rf $(ORFS_WORK)
+	$(ORFS) synth 2>&1 | tee $(FLOW_BUILD)/logs/synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/asap7/ifu/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.sum
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/floorplan.log
+
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.sum
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_BUILD)/logs/pdn.log
+
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan.sum
+	$(OPENROAD) flow/scan_replace.tcl 2>&1 | tee $(FLOW_BUILD)/logs/scan.log
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.sum
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/place.log
+
+$(FLOW_BUILD)/reports/place_%.txt: $(FLOW_BUILD)/place.odb flow/timing.tcl constraints/%.sdc constraints/clocks.tcl \
+                                   constraints/derates.tcl constraints/ports.tcl
+	FLOW_MODE=$* $(OPENROAD) flow/timing.tcl 2>&1 | tee $(FLOW_BUILD)/logs/timing_$*.log
+
+check-floorplan: $(FLOW_BUILD)/place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
