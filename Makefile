@@ -6,4 +6,25 @@ SHELL := /bin/bash
 include flow/flow.mk
 
 .PHONY: ci
-ci: place check-floorplan
+ci:
+	scripts/ci_checks.sh
+
+# verification
+SIGNOFF_CONFIG := signoff/ifu.toml
+
+.PHONY: bench mutants xprop model early signoff
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out build/signoff/mutants
+
+xprop:
+	tests/xprop/run.sh
+
+# protocol models, outside ci
+model:
+	$(MAKE) -C model model
+
+early: $(FLOW_BUILD)/stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/stitch.odb -j 8 --out build/signoff/early

@@ -15,7 +15,7 @@ module ifu #(
 
   input  logic         upd_valid,
   output logic         upd_ready,
-  input  logic [43:5]  upd_index_pc,
+  input  logic [43:2]  upd_index_pc,
   input  logic         upd_one_ahead,
   input  logic         upd_clear,
   input  logic [43:5]  upd_a_block,

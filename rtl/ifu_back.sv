@@ -98,6 +98,7 @@ module ifu_back #(
 
   // decode port
   logic [GROUP_WIDTH-1:0] port_data;
+  logic                   port_full;
 
   ifu_decode_port #(
     .WIDTH (GROUP_WIDTH)
@@ -113,12 +114,22 @@ module ifu_back #(
     .queue_empty     (queue_empty),
     .head_data       (head_data),
     .port_open       (port_open),
+    .port_full       (port_full),
     .dec_valid       (dec_valid),
     .port_data       (port_data),
     .group_delivered (group_delivered),
     .ev_group        (ev_group)
   );
 
-  assign {dec_instr, dec_predecode, dec_count, dec_split, dec_pc, dec_target_pc, dec_taken} = port_data;
+  // group fields
+  // the output register has no reset, so the group's control fields are forced to zero while it is empty
+  logic [3:0] port_count;
+  logic [3:0] port_split;
+  logic       port_taken;
+
+  assign {dec_instr, dec_predecode, port_count, port_split, dec_pc, dec_target_pc, port_taken} = port_data;
+  assign dec_count = port_count & {4{port_full}};
+  assign dec_split = port_split & {4{port_full}};
+  assign dec_taken = port_taken & port_full;
 
 endmodule

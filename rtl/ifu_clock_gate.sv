@@ -5,7 +5,7 @@ module ifu_clock_gate (
   output logic gclk
 );
 
-  ICGx1_ASAP7_75t_R u_icg (
+  ICGx1_ASAP7_75t_L u_icg (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_mode),

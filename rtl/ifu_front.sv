@@ -16,7 +16,7 @@ module ifu_front
 
   input  logic          upd_valid,
   output logic          upd_ready,
-  input  logic [43:5]   upd_index_pc,
+  input  logic [43:2]   upd_index_pc,
   input  logic          upd_one_ahead,
   input  logic          upd_clear,
   input  logic [43:5]   upd_a_block,

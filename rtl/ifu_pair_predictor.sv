@@ -65,8 +65,8 @@ module ifu_pair_predictor
   logic [KeyBits-1:0] key_one_ahead;
   logic [KeyBits-1:0] key_two_ahead;
 
-  assign key_one_ahead = lookup_key(pair[ABlockLsb+:39], 1'b1);
-  assign key_two_ahead = lookup_key(pair[ABlockLsb+:39], 1'b0);
+  assign key_one_ahead = lookup_key(pair[ABlockLsb+:39], pair[AStartLsb+:3], 1'b1);
+  assign key_two_ahead = lookup_key(pair[ABlockLsb+:39], pair[AStartLsb+:3], 1'b0);
 
   always_comb begin
     ix_next = ix;
@@ -93,7 +93,8 @@ module ifu_pair_predictor
   assign hit            = table_enable
                           && row[RowValid]
                           && (row[RowKind] == ix[0])
-                          && (row[RowTagMsb:RowTagLsb] == ix[15:1]);
+                          && (row[RowTagMsb:RowTagLsb] == ix[18:4])
+                          && (row[RowStartMsb:RowStartLsb] == ix[3:1]);
 
   // next pair
   logic [PairBits-1:0] fallback_pair;

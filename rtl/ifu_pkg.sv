@@ -19,9 +19,11 @@ package ifu_pkg;
   localparam int RowTagLsb   = 111;
   localparam int RowPairMsb  = 109;
   localparam int RowPairLsb  = 18;
+  localparam int RowStartMsb = 17;
+  localparam int RowStartLsb = 15;
 
-  // lookup key {index, partial tag, kind}
-  localparam int KeyBits = 24;
+  // lookup key {index, partial tag, start slot, kind}
+  localparam int KeyBits = 27;
 
   function automatic logic [2:0] normal_exit(
     input logic [2:0] start_slot,
@@ -39,18 +41,21 @@ package ifu_pkg;
     return result;
   endfunction
 
+  // the start slot is part of the key because two pairs can begin in one block (a loop's entry and its wrap)
   function automatic logic [7:0] table_index(
     input logic [28:5] block,
+    input logic [2:0]  start_slot,
     input logic        one_ahead
   );
-    return block[12:5] ^ block[20:13] ^ block[28:21] ^ {one_ahead, 7'd0};
+    return block[12:5] ^ block[20:13] ^ block[28:21] ^ {one_ahead, 4'd0, start_slot};
   endfunction
 
   function automatic logic [KeyBits-1:0] lookup_key(
     input logic [43:5] block,
+    input logic [2:0]  start_slot,
     input logic        one_ahead
   );
-    return {table_index(block[28:5], one_ahead), block[43:29], one_ahead};
+    return {table_index(block[28:5], start_slot, one_ahead), block[43:29], start_slot, one_ahead};
   endfunction
 
 endpackage

@@ -25,20 +25,14 @@ module ifu_redirect_port
 
   assign accept = redir_valid && redir_ready;
 
-  // pair 0
-  logic [43:5] a_block;
-  logic [2:0]  a_start;
-  logic [2:0]  a_exit;
-  logic [43:5] b_block;
-  logic [2:0]  b_start;
-  logic [2:0]  b_exit;
-
-  assign a_block = redir_pc[43:5];
-  assign a_start = redir_pc[4:2];
-  assign a_exit  = normal_exit(a_start, redir_exit, redir_taken);
-  assign b_block = redir_taken ? redir_target[43:5] : redir_pc[43:5] + 39'd1;
-  assign b_start = redir_taken ? redir_target[4:2] : 3'd0;
-  assign b_exit  = normal_exit(b_start, redir_b_exit, redir_b_taken);
+  // port registers
+  // the fields are captured raw and normalised after the register, to keep the 39-bit increment out of the input budget
+  logic [43:2] pc;
+  logic        taken;
+  logic [2:0]  exit_slot;
+  logic [43:2] target;
+  logic [2:0]  b_exit_slot;
+  logic        b_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -52,10 +46,32 @@ module ifu_redirect_port
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      redirect_pair     <= {a_block, a_start, a_exit, redir_taken, b_block, b_start, b_exit, redir_b_taken};
-      redirect_conflict <= redir_taken && (redir_pc[6:5] == redir_target[6:5]);
-      redirect_key      <= lookup_key(a_block, 1'b1);
+      pc          <= redir_pc;
+      taken       <= redir_taken;
+      exit_slot   <= redir_exit;
+      target      <= redir_target;
+      b_exit_slot <= redir_b_exit;
+      b_taken     <= redir_b_taken;
     end
   end
+
+  // pair 0
+  logic [43:5] a_block;
+  logic [2:0]  a_start;
+  logic [2:0]  a_exit;
+  logic [43:5] b_block;
+  logic [2:0]  b_start;
+  logic [2:0]  b_exit;
+
+  assign a_block = pc[43:5];
+  assign a_start = pc[4:2];
+  assign a_exit  = normal_exit(a_start, exit_slot, taken);
+  assign b_block = taken ? target[43:5] : pc[43:5] + 39'd1;
+  assign b_start = taken ? target[4:2] : 3'd0;
+  assign b_exit  = normal_exit(b_start, b_exit_slot, b_taken);
+
+  assign redirect_pair     = {a_block, a_start, a_exit, taken, b_block, b_start, b_exit, b_taken};
+  assign redirect_conflict = taken && (pc[6:5] == target[6:5]);
+  assign redirect_key      = lookup_key(a_block, a_start, 1'b1);
 
 endmodule

@@ -6,7 +6,7 @@ module ifu_update_port
 
   input  logic               upd_valid,
   output logic               upd_ready,
-  input  logic [43:5]        upd_index_pc,
+  input  logic [43:2]        upd_index_pc,
   input  logic               upd_one_ahead,
   input  logic               upd_clear,
   input  logic [43:5]        upd_a_block,
@@ -63,11 +63,11 @@ module ifu_update_port
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      update_row  <= table_index(upd_index_pc[28:5], upd_one_ahead);
+      update_row  <= table_index(upd_index_pc[28:5], upd_index_pc[4:2], upd_one_ahead);
       update_data <= {!upd_clear, upd_one_ahead, upd_index_pc[43:29], 1'b0,
                       upd_a_block, upd_a_start, a_exit, upd_a_taken,
                       upd_b_block, upd_b_start, b_exit, upd_b_taken,
-                      18'd0};
+                      upd_index_pc[4:2], 15'd0};
     end
   end
 

@@ -1,4 +1,4 @@
-module ICGx1_ASAP7_75t_R (
+module ICGx1_ASAP7_75t_L (
   GCLK,
   ENA,
   SE,
