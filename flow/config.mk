@@ -17,9 +17,8 @@ export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.l
                          $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 
 # synthesis
-# the clock gate wrapper instantiates the RVT gate, so RVT stays in the list
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT SLVT
+export ASAP7_USE_VT = LVT SLVT
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =

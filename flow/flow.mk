@@ -22,6 +22,8 @@ PDN_INPUTS := $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(STAGE_SETUP)
 SCAN_INPUTS := $(FLOW_BUILD)/pdn.odb flow/scan_replace.tcl $(STAGE_SETUP) constraints/func.sdc
 PLACE_INPUTS := $(FLOW_BUILD)/scan.odb flow/place.tcl $(STAGE_SETUP) constraints/func.sdc constraints/clocks.tcl \
                 constraints/derates.tcl constraints/ports.tcl
+STITCH_INPUTS := $(FLOW_BUILD)/place.odb flow/scan_stitch.tcl $(STAGE_SETUP) constraints/func.sdc \
+                 constraints/clocks.tcl constraints/derates.tcl constraints/ports.tcl
 
 # content stamps
 # a stamp is rewritten only when the digest of its inputs changes, so a stage reruns on content and not on file times
@@ -31,12 +33,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn scan place check-floorplan FORCE
+.PHONY: synth floorplan pdn scan place stitch check-floorplan check-constraints FORCE
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 scan: $(FLOW_BUILD)/scan.odb
 place: $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/reports/place_$(mode).txt)
+stitch: $(FLOW_BUILD)/stitch.odb
 
 $(FLOW_BUILD)/synth.sum: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
@@ -52,6 +55,9 @@ $(FLOW_BUILD)/scan.sum: $(SCAN_INPUTS) FORCE
 
 $(FLOW_BUILD)/place.sum: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS))
+
+$(FLOW_BUILD)/stitch.sum: $(STITCH_INPUTS) FORCE
+	$(call stamp,$(STITCH_INPUTS))
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.sum
 	rm -rf $(ORFS_WORK)
@@ -71,9 +77,22 @@ $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan.sum
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.sum
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/place.log
 
-$(FLOW_BUILD)/reports/place_%.txt: $(FLOW_BUILD)/place.odb flow/timing.tcl constraints/%.sdc constraints/clocks.tcl \
+# the chain file is written with the database
+$(FLOW_BUILD)/stitch.odb: $(FLOW_BUILD)/stitch.sum
+	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(FLOW_BUILD)/logs/stitch.log
+
+$(FLOW_BUILD)/reports/place_%.txt: $(FLOW_BUILD)/stitch.odb flow/timing.tcl constraints/%.sdc constraints/clocks.tcl \
                                    constraints/derates.tcl constraints/ports.tcl
 	FLOW_MODE=$* $(OPENROAD) flow/timing.tcl 2>&1 | tee $(FLOW_BUILD)/logs/timing_$*.log
 
-check-floorplan: $(FLOW_BUILD)/place.odb
+check-floorplan: $(FLOW_BUILD)/stitch.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# every mode is checked before the target fails
+check-constraints: $(FLOW_BUILD)/stitch.odb
+	@failed=""; \
+	for mode in $(FLOW_MODES); do \
+	  FLOW_MODE=$$mode $(OPENROAD) scripts/check_constraints.tcl 2>&1 | tee $(FLOW_BUILD)/logs/constraints_$$mode.log \
+	    || failed="$$failed $$mode"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-constraints: failed in$$failed"; exit 1; fi

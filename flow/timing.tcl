@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/place.odb
+read_db $build/stitch.odb
 set mode $::env(FLOW_MODE)
 read_sdc constraints/$mode.sdc
 source $platform/setRC.tcl

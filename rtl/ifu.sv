@@ -1,5 +1,5 @@
 module ifu #(
-  parameter int FQ_DEPTH = 12
+  parameter int FQ_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

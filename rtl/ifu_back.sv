@@ -1,5 +1,5 @@
 module ifu_back #(
-  parameter int FQ_DEPTH = 12
+  parameter int FQ_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -98,7 +98,6 @@ module ifu_back #(
 
   // decode port
   logic [GROUP_WIDTH-1:0] port_data;
-  logic                   port_full;
 
   ifu_decode_port #(
     .WIDTH (GROUP_WIDTH)
@@ -114,7 +113,6 @@ module ifu_back #(
     .queue_empty     (queue_empty),
     .head_data       (head_data),
     .port_open       (port_open),
-    .port_full       (port_full),
     .dec_valid       (dec_valid),
     .port_data       (port_data),
     .group_delivered (group_delivered),
@@ -122,14 +120,14 @@ module ifu_back #(
   );
 
   // group fields
-  // the output register has no reset, so the group's control fields are forced to zero while it is empty
+  // the output register has no reset, so the group's control fields are forced to zero while no group is offered
   logic [3:0] port_count;
   logic [3:0] port_split;
   logic       port_taken;
 
   assign {dec_instr, dec_predecode, port_count, port_split, dec_pc, dec_target_pc, port_taken} = port_data;
-  assign dec_count = port_count & {4{port_full}};
-  assign dec_split = port_split & {4{port_full}};
-  assign dec_taken = port_taken & port_full;
+  assign dec_count = port_count & {4{dec_valid}};
+  assign dec_split = port_split & {4{dec_valid}};
+  assign dec_taken = port_taken & dec_valid;
 
 endmodule

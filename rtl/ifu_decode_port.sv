@@ -12,7 +12,6 @@ module ifu_decode_port #(
   input  logic             queue_empty,
   input  logic [WIDTH-1:0] head_data,
   output logic             port_open,
-  output logic             port_full,
   output logic             dec_valid,
   output logic [WIDTH-1:0] port_data,
   output logic             group_delivered,
@@ -23,7 +22,6 @@ module ifu_decode_port #(
   logic port_load;
   logic port_clock;
 
-  assign port_full = port_valid;
   assign dec_valid = port_valid & ~flush & ~deliver_block;
   assign group_delivered = dec_valid & dec_ready;
   assign port_open = ~port_valid | group_delivered;

@@ -68,10 +68,11 @@ module ifu_target_ram (
     end
   end
 
-  // the gate opens only in test mode, so the bypass holds still in functional use
+  // the gate also opens on every functional access, because a gate held shut leaves the bypass unclocked and
+  // untimed in the functional modes
   ifu_clock_gate u_bypass_gate (
     .clk       (clk),
-    .enable    (1'b0),
+    .enable    (ce),
     .test_mode (test_mode),
     .gclk      (bypass_clk)
   );

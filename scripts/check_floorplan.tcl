@@ -1,4 +1,4 @@
-set database build/flow/place.odb
+set database build/flow/stitch.odb
 if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
 }
@@ -130,56 +130,144 @@ set top_name [expr {$top_layer > 0 ? [[$tech findRoutingLayer $top_layer] getNam
 result [expr {$top_name eq "M7"}] top-layer "signal routing up to $top_name (M7)"
 
 # scan chains
-# before stitching only the scan flops are counted; after it every chain is traced from its scan_in pin
+# every chain is traced from its scan_in pin through buffers to the next SI or lockup latch, and every scan flop
+# is given the clock port that its clock pin traces back to
+proc leaves {net} {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      lappend found port $bterm
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set next [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set next [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend found pin $iterm
+        continue
+      }
+      if {$next ne "NULL"} {
+        lappend queue $next
+      }
+    }
+  }
+  return $found
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lappend scan_flops $inst
   }
 }
-set stitched 0
-foreach flop $scan_flops {
-  if {[[$flop findITerm SI] getNet] ne "NULL"} {
-    incr stitched
+set domain {}
+foreach clock {clk pclk} {
+  foreach {kind leaf} [leaves [[$block findBTerm $clock] getNet]] {
+    if {$kind eq "pin" && [[$leaf getMTerm] getName] eq "CLK"} {
+      dict set domain [[$leaf getInst] getName] $clock
+    }
   }
 }
-if {!$stitched} {
-  result [expr {[llength $scan_flops] > 0}] scan "[llength $scan_flops] scan flops, chains not stitched yet"
-} else {
-  set lengths {}
-  for {set chain 0} {$chain < 16} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set length 0
-    set seen {}
-    while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
-      dict set seen [$net getName] 1
-      set next "NULL"
-      set hop "NULL"
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {[string match SDFH* $master] && $pin eq "SI"} {
-          incr length
-          set next [[$inst findITerm QN] getNet]
-        } elseif {[string match DLL* $master] && $pin eq "D"} {
-          set hop [[$inst findITerm Q] getNet]
-        } elseif {[string match BUF* $master] && $pin eq "A"} {
-          set hop [[$inst findITerm Y] getNet]
+
+set lengths {}
+set on_chain {}
+set broken {}
+set crossings 0
+set lockups 0
+set unlocked {}
+set first_stages {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set previous ""
+  set previous_clock none
+  set latch ""
+  while {1} {
+    set next {}
+    if {$net ne "NULL"} {
+      foreach {kind leaf} [leaves $net] {
+        if {$kind eq "port"} {
+          if {[string match scan_out* [$leaf getName]]} {
+            lappend next port $leaf
+          }
+          continue
+        }
+        set master [[[$leaf getInst] getMaster] getName]
+        set pin [[$leaf getMTerm] getName]
+        if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+          lappend next pin $leaf
         }
       }
-      if {$next eq "NULL"} {
-        set next $hop
-      }
-      set net $next
     }
-    lappend lengths $length
+    if {[llength $next] != 2} {
+      lappend broken "chain $chain has [expr {[llength $next] / 2}] successors after $length flops"
+      break
+    }
+    lassign $next kind leaf
+    if {$kind eq "port"} {
+      if {[$leaf getName] ne "scan_out\[$chain\]"} {
+        lappend broken "chain $chain ends on [$leaf getName]"
+      }
+      if {[string match *sync_stage1* $previous]} {
+        lappend first_stages $previous
+      }
+      break
+    }
+    set inst [$leaf getInst]
+    set name [$inst getName]
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      set latch $name
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    if {[dict exists $on_chain $name]} {
+      lappend broken "chain $chain meets $name a second time"
+      break
+    }
+    dict set on_chain $name $chain
+    incr length
+    if {[string match *sync_stage1* $name]} {
+      lappend first_stages $name
+    }
+    set clock [expr {[dict exists $domain $name] ? [dict get $domain $name] : "none"}]
+    set latch_clock [expr {[dict exists $domain $latch] ? [dict get $domain $latch] : "none"}]
+    if {$previous ne "" && $clock ne $previous_clock} {
+      incr crossings
+      if {$latch ne "" && $latch_clock eq $previous_clock} {
+        incr lockups
+      } else {
+        lappend unlocked "$previous to $name"
+      }
+    } elseif {$latch ne ""} {
+      lappend broken "chain $chain has $latch between two flops of one clock"
+    }
+    set previous $name
+    set previous_clock $clock
+    set latch ""
+    set net [[$inst findITerm QN] getNet]
   }
-  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-  set total [tcl::mathop::+ {*}$lengths]
-  result [expr {$total == [llength $scan_flops] && $spread <= 10}] scan \
-    "16 chains of $lengths, spread $spread (10 at most), $total of [llength $scan_flops] scan flops"
+  lappend lengths $length
 }
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+set total [tcl::mathop::+ {*}$lengths]
+set unclocked [llength [lmap flop $scan_flops {expr {[dict exists $domain [$flop getName]] ? [continue] : 1}}]]
+result [expr {$total == [llength $scan_flops] && $total > 0 && $spread <= 10}] scan \
+  "16 chains of $lengths, spread $spread (10 at most), $total of [llength $scan_flops] scan flops"
+result [expr {![llength $broken]}] chain-ports \
+  [expr {[llength $broken] ? "[llength $broken] faults, first [lindex $broken 0]" : "chain i runs from scan_in\[i\] to scan_out\[i\]"}]
+result [expr {![llength $unlocked] && !$unclocked}] lockups \
+  [expr {[llength $unlocked] || $unclocked ? "[llength $unlocked] crossings without a lockup latch, $unclocked flops on neither clock" : "$lockups lockup latches at $crossings clk and pclk crossings"}]
+result [expr {![llength $first_stages]}] first-stages \
+  [expr {[llength $first_stages] ? "synchronizer first stages on a chain: $first_stages" : "no synchronizer first stage on a chain"}]
 
 if {$failures} {
   puts "check_floorplan: $failures failed"

@@ -35,3 +35,10 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched in placement order after global placement, and test_mode and scan_en are held low in functional operation"
