@@ -27,14 +27,18 @@ First review
      - No macro output is used from a read with ``ce_in`` low. At every hold the table and tag macros are read again
        at the same address.
      - Bench runs ``+test=conflict`` (a conflicting pair in a trained stream), ``+test=stall`` (``dec_ready`` low
-       for five cycles) and ``+test=miss``, in four-state simulation.
+       for five cycles) and ``+test=refill`` (misses under traffic).
    * - DR-2
-     - A 12-instruction loop is entered by a redirect. Pair 1 always came from the sequential successor, so the back
-       edge was mispredicted on every iteration.
+     - A 12-instruction loop (X0 to X7, Y0 to Y3, back edge at Y3) is entered by a redirect to X0. Pair 1 always
+       came from the sequential successor, so the back edge was mispredicted on every iteration. Once pair 1 is
+       predicted, the loop settles into three repeating pairs, at X0, Y0 and X4. A table keyed by the A block
+       alone gives the pairs at X0 and X4 one entry, and the two predictions evict each other.
      - high
-     - The table read at the edge that loads pair 0 is indexed by the redirect's own block and looks for a one-ahead
-       entry, trained through ``upd_one_ahead``.
-     - Bench run ``+test=redirect``, in which the loop runs 200 iterations and draws no redirect once trained.
+     - The table read at the edge that loads pair 0 is indexed by the redirect's own PC and looks for a one-ahead
+       entry, trained through ``upd_one_ahead``. Every entry is keyed by the start PC of its indexing pair (A block
+       and A start slot), which the row stores beside its tag, and ``upd_index_pc`` carries that PC.
+     - Bench run ``+test=loop``, in which the 12-instruction loop runs 200 iterations under a back-end model and
+       draws no redirect in the trained second half.
    * - DR-3
      - At full rate every cycle reads the table, so a buffered update never found an idle cycle and ``upd_ready``
        stayed low for the whole run.
@@ -53,7 +57,7 @@ First review
        was accepted.
      - medium
      - ``dec_valid`` is gated by the redirect port register.
-     - Bench run ``+test=redirect`` with a full queue. No transfer is made in the cycle after the accepting edge, and the
+     - Bench run ``+test=stall`` with a full queue. No transfer is made in the cycle after the accepting edge, and the
        next transfer is the redirect's group.
    * - DR-6
      - After ``rst_n`` alone the unit's credit count is zero while the L2 believes both credits are given, so the
@@ -69,7 +73,7 @@ First review
      - high
      - The TAP controller, instruction register, ``MBIST_CTRL`` and ``jtag_tdo_en`` are cleared directly by
        ``trst_n``.
-     - Bench run ``+test=tap`` with ``trst_n`` asserted and ``tck`` stopped during MBIST, then IDCODE read with TMS acting from
+     - Bench run ``+test=jtag`` with ``trst_n`` asserted and ``tck`` stopped during MBIST, then IDCODE read with TMS acting from
        the first edge.
    * - DR-8
      - A refill request goes out, MBIST starts two cycles later and owns the macros, and the response beats, which
@@ -77,7 +81,7 @@ First review
      - medium
      - On a start, fetch stops and the engine takes the macros only after every outstanding refill has returned both
        beats, which are discarded.
-     - Bench run ``+test=mbist`` with a start two cycles after a request, with the L2 replying during the drain. The line
+     - Bench run ``+test=jtag`` with a start two cycles after a request, with the L2 replying during the drain. The line
        is then fetched and served again, with no fail bit and no protocol error.
    * - DR-9
      - A miss on line L sends a request, software rewrites L and writes invalidate-all, the sweep passes the set, and
@@ -131,7 +135,7 @@ Second review
      - high
      - Pairs that have not reached the merge stage are squashed, and after the sweep fetch restarts from the oldest
        of them, which misses and requests its line again. Groups already merged or queued are delivered.
-     - Bench runs ``+test=apb`` and ``+test=mbist``, both under traffic.
+     - Bench runs ``+test=apb`` and ``+test=jtag``, both under traffic.
    * - RV2-2
      - The table's index and 15-bit partial tag alias, so a hit can predict a pair that does not follow the group
        before it. The plan did not say which PCs the back end checks, so a wrong sequential continuation could be
@@ -139,8 +143,8 @@ Second review
      - high
      - The back end checks ``dec_pc`` of every group, and ``dec_target_pc`` at the split, against the actual next PC,
        branch or not, and redirects on any difference. An alias then costs one redirect.
-     - Bench run ``+test=random``, with aliasing entries trained through the update port and a back-end model that
-       applies the rule.
+     - Bench run ``+test=random``, with aliasing entries trained through the update port, and ``+test=loop``, with a
+       back-end model that applies the rule.
    * - RV2-3
      - The macros are black boxes to scan and read X in simulation, so capture cannot observe the address, steering
        and write logic before them, and the flip-flops after them capture X.
@@ -153,7 +157,7 @@ Second review
        and a loop entered by a redirect kept mispredicting.
      - medium
      - The kind is XORed into bit 7 of the index, and a hit needs the kind looked for.
-     - Bench run ``+test=update``, with both kinds trained for one block.
+     - Bench run ``+test=redirect``, with both kinds trained for one start PC.
    * - RV2-5
      - Pair 0 had no exit slot or taken flag for B, so a taken branch in B was never predicted after a redirect and
        cost a second redirect.
@@ -182,4 +186,4 @@ Second review
      - low
      - Dropped. The fill buffer feeds only the data macros, and a waiting pair replays from the tag stage after its
        fill has written the cache.
-     - Bench run ``+test=miss``.
+     - Bench run ``+test=refill``.

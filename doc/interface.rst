@@ -131,12 +131,13 @@ Update
      - ``clk``
      - 600 ps
      - The update buffer is empty and the unit accepts an update at this edge.
-   * - ``upd_index_pc[43:5]``
-     - 39
+   * - ``upd_index_pc[43:2]``
+     - 42
      - in
      - ``clk``
      - 600 ps
-     - Block address that indexes and tags the row.
+     - Start PC of the indexing pair, its A block (``[43:5]``) and A start slot (``[4:2]``). It gives the row and
+       is stored as the row's tag and start slot.
    * - ``upd_one_ahead``
      - 1
      - in
@@ -612,9 +613,12 @@ Update port
 ===========
 
 An update trains one row of the target table, in the format given in the Specification under Target table. The row
-is ``index(upd_index_pc, upd_one_ahead)``, and its tag is ``upd_index_pc[43:29]``. A two-ahead entry is indexed by
-the A block of pair *n* and holds pair *n+2*. A one-ahead entry is indexed by the A block of pair 0 after a
-redirect and holds pair 1. With ``upd_clear`` set the row is written invalid.
+is ``index(upd_index_pc, upd_one_ahead)``, its tag is ``upd_index_pc[43:29]`` and its start slot is
+``upd_index_pc[4:2]``. A two-ahead entry is keyed by the start PC of pair *n*, its A block and A start slot, which
+is the ``dec_pc`` of that pair's group. It holds pair *n+2*. A one-ahead entry is keyed by the start PC of pair 0
+after a redirect, which is ``redir_pc``, and holds pair 1. A prediction is used only when the key that looks it up
+equals the stored one in tag and start slot, so ``upd_index_pc[4:2]`` must be the start slot of the indexing pair
+even when that pair does not begin at slot 0. With ``upd_clear`` set the row is written invalid.
 
 An accepted update is written within 17 cycles, in the first table cycle that no prediction needs or, after 16
 cycles, in one cycle for which the pair stream is held. ``upd_ready`` rises again in the cycle after the write. The

@@ -102,7 +102,8 @@ because the successor has no target for it, so the next A runs to slot 7 with it
 Target table
 ------------
 
-One prediction occupies one 128-bit row.
+One prediction occupies one 128-bit row. A row is keyed by the start PC of the pair that indexes it, which is that
+pair's A block and A start slot.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +120,7 @@ One prediction occupies one 128-bit row.
      - Kind: 1 for a one-ahead entry (pair 1 after a redirect), 0 for a two-ahead entry.
    * - [125:111]
      - tag
-     - ``block[43:29]`` of the indexing block, 15 bits.
+     - ``pc[43:29]`` of the key, 15 bits.
    * - [110]
      - zero
      -
@@ -129,30 +130,40 @@ One prediction occupies one 128-bit row.
    * - [63:18]
      - B descriptor
      - Same layout as A.
-   * - [17:0]
+   * - [17:15]
+     - start
+     - ``pc[4:2]`` of the key, the start slot of the indexing pair.
+   * - [14:0]
      - zero
      -
 
-Block bits are numbered as in the byte address. The row index of a block ``block[43:5]`` and a kind is::
+Key bits are numbered as in the byte address. The row index of a key ``pc[43:2]`` and a kind is::
 
-   index = block[12:5] ^ block[20:13] ^ block[28:21] ^ {kind, 7'b0}
+   index = pc[12:5] ^ pc[20:13] ^ pc[28:21] ^ {kind, 4'b0, pc[4:2]}
 
-A lookup hits when the row is valid, its kind equals the kind looked for and its tag equals ``block[43:29]``.
-The kind bit moves one-ahead entries to other rows than the two-ahead entries of the same block. Different blocks
-can still meet on one row with one tag, so a hit can predict a pair that does not follow. That costs a redirect from
-the back end and never a wrong instruction, because the back end checks every group's PCs.
+A lookup hits when the row is valid, its kind equals the kind looked for, its tag equals ``pc[43:29]`` and its start
+field equals ``pc[4:2]``. The kind bit moves one-ahead entries to other rows than the two-ahead entries of the same
+key. Different keys can still meet on one row with one tag and start slot, so a hit can predict a pair that does not
+follow. That costs a redirect from the back end and never a wrong instruction, because the back end checks every
+group's PCs.
+
+The start slot is part of the key because two pairs of one loop can start in the same block. A loop of twelve
+instructions (X0 to X7 and Y0 to Y3, with the back edge at Y3) settles into three repeating pairs, which start at
+X0, Y0 and X4. A key of the A block alone would give the pairs at X0 and X4 one entry, which cannot hold both of
+their different predictions.
 
 Loop timing
 -----------
 
 The pair register P advances once per issued pair. When P is loaded with pair *n* at edge *k*, the table captures
-the index of pair *n-1* with the two-ahead kind. The row read in cycle *k* is compared and selected, and at edge
-*k+1* P loads pair *n+1*, which is the entry on a hit and otherwise the sequential successor of pair *n*. Even and odd pairs
-therefore form two interleaved chains. A register beside P holds the block and kind whose row is being read, for
-the compare and for repeated reads.
+the index of pair *n-1*'s start PC (A block and A start slot) with the two-ahead kind. The row read in cycle *k* is
+compared and selected, and at edge *k+1* P loads pair *n+1*, which is the entry on a hit and otherwise the
+sequential successor of pair *n*. Even and odd pairs therefore form two interleaved chains. A register beside P
+holds the key and kind whose row is being read, for the compare and for repeated reads.
 
-When P is loaded with pair 0 from a redirect, the table instead captures the index of pair 0's own A block with the
-one-ahead kind, and a hit gives pair 1. The two-ahead read for pair 2 follows at the next edge.
+When P is loaded with pair 0 from a redirect, the table instead captures the index of the redirect's own PC
+(``redir_pc[43:2]``, pair 0's A block and start slot) with the one-ahead kind, and a hit gives pair 1. The
+two-ahead read for pair 2 follows at the next edge.
 
 Whenever P does not advance at an edge, the table and tag macros are read again with the same address, so that no
 prediction is lost in a hold. With ``CTRL.table_enable`` clear every prediction is the sequential successor, and
@@ -162,7 +173,8 @@ Updates
 -------
 
 An update writes row ``index(upd_index_pc, upd_one_ahead)`` with valid set, the kind, the tag
-``upd_index_pc[43:29]`` and the normalised descriptors. With ``upd_clear`` set it writes the row with valid clear.
+``upd_index_pc[43:29]``, the start slot ``upd_index_pc[4:2]`` and the normalised descriptors. With ``upd_clear`` set
+it writes the row with valid clear.
 
 The unit buffers one update. The buffered update is written in the first table cycle whose read no prediction
 needs: a hold of the pair stream for any reason (second cycle of a conflicting pair, miss wait, full queue, fill
@@ -288,9 +300,9 @@ MBIST
 =====
 
 One engine on ``clk`` runs March C- on all 14 macros at once. The data and table macros are run over 256 rows and
-the tag macros over 128, idle for higher addresses. March C- makes ten operations per row at one per cycle, so a
-run takes 10 x 256 = 2,560 cycles. A comparator in each wrapper checks every read, in the cycle after it is issued, against
-the solid background written before it and keeps a sticky fail bit.
+the tag macros over 128, idle for higher addresses. March C- makes ten operations per row at one per cycle, so a run
+takes 10 x 256 = 2,560 cycles. A comparator in each wrapper checks every read, in the cycle after it is issued,
+against the solid background written before it and keeps a sticky fail bit.
 
 A start from the TAP stops fetch and squashes the pairs before the merge stage as for invalidate-all, remembering
 the restart pair. The engine takes the macros only after every outstanding refill has returned both beats, which are
@@ -512,8 +524,8 @@ the path has about 460 ps of slack before OCV and about 425 ps after it. Setup s
 400 ps or more at placement.
 
 Both halves of the next-pair loop fit in one cycle each. The first is P, the index hash and the table address. The
-second is the table read, a 15-bit compare and the select between entry, successor and redirect, all inside the
-centre column.
+second is the table read, an 18-bit compare of tag and start slot and the select between entry, successor and
+redirect, all inside the centre column.
 
 Every port has a register on the unit's side, except ``dec_ready``. Its path to the output register enable, the read
 pointer and the bypass select of every slice has 1,250 - 500 - 40 = 710 ps and is planned at about 650 ps, the

@@ -132,14 +132,20 @@ module ifu_jtag_driver (
   endtask
 
   // rising edge into Update-DR, with tck then held high until finish_update
+  realtime update_rise = 0.0;
+
   task automatic enter_update();
     tms = 1'b1;
     #(HALF_PERIOD);
     tck = 1'b1;
+    update_rise = $realtime;
     state = next_state(state, 1'b1);
   endtask
 
+  // tck stays high for at least half a period, so a caller that returns at once cannot make a zero-width pulse
   task automatic finish_update();
+    if ($realtime - update_rise < HALF_PERIOD)
+      #(HALF_PERIOD - ($realtime - update_rise));
     tck = 1'b0;
     clock(1'b0);
   endtask

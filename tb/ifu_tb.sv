@@ -642,6 +642,26 @@ module ifu_tb;
     return u;
   endfunction
 
+  // a pair whose A and B are the two blocks of one line
+  function automatic pair_t line_pair(bit [43:6] line, bit [2:0] start);
+    pair_t p;
+    p.a = normalise('{block: {line, 1'b0}, start: start, exit_slot: 3'd7, taken: 1'b0});
+    p.b = sequential_desc({line, 1'b1});
+    return p;
+  endfunction
+
+  task automatic wait_line_request(bit [43:6] line, int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (u_l2.line_request_count(line) < count && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (u_l2.line_request_count(line) < count)
+      fail($sformatf("%s: line %0h requested %0d times, expected %0d", what, {line, 6'b0},
+                     u_l2.line_request_count(line), count));
+  endtask
+
   task automatic wait_groups(longint count, int limit);
     longint target;
     int waited;
@@ -871,6 +891,13 @@ module ifu_tb;
       end
   endfunction
 
+  function automatic bit loop_row(bit [7:0] row);
+    foreach (loop_pairs[position])
+      if (table_index(start_pc(loop_pairs[position]), 1'b0) == row)
+        return 1'b1;
+    return loop_pairs.size() > 0 && table_index(start_pc(loop_pairs[0]), 1'b1) == row;
+  endfunction
+
   task automatic train_loop();
     int count;
     count = loop_pairs.size();
@@ -1067,6 +1094,47 @@ module ifu_tb;
     apb_expect(REG_STATUS, 32'h1, 32'h0, "status after write-one-to-clear");
     apb_write(REG_PROTOCOL, 32'h0);
     apb_expect(REG_PROTOCOL, 32'hffff_ffff, 32'h0, "protocol count after write");
+
+    // model_case_4: a lone miss in a trained stream is counted once and requested once
+    ready_hold_low = 1'b0;
+    u_l2.beat_order = 0;
+    core_reset(4);
+    wait_ready(2000);
+    region_base = 39'h0_0500_0000;
+    build_loop(8, 0, region_base);
+    train_loop();
+    start_loop(2);
+    for (int trial = 0; trial < 6; trial++) begin
+      pair_t p;
+      bit [31:0] misses_before;
+      bit [31:0] misses_after;
+      longint requests_before;
+      bit [43:6] line;
+      line = region_base[43:6] + 38'h100 + 38'(16 * trial);
+      // a start slot whose rows leave the loop's own rows alone
+      p = line_pair(line, 3'(trial));
+      for (int start = 0; start < 8; start++) begin
+        if (!loop_row(table_index(start_pc(p), 1'b0)) && !loop_row(table_index(start_pc(p), 1'b1)))
+          break;
+        p = line_pair(line, 3'(trial + start + 1));
+      end
+      u_l2.latency_min = 4 + 12 * trial;
+      u_l2.latency_max = u_l2.latency_min;
+      send_update(make_update(start_pc(p), 1'b1, loop_pairs[0]));
+      send_update(make_update(start_pc(p), 1'b0, loop_pairs[1]));
+      wait_cycles(30);
+      apb_read(REG_MISSES, misses_before);
+      requests_before = u_l2.requests;
+      send_pair_redirect(p);
+      wait_groups(24, 3000);
+      apb_read(REG_MISSES, misses_after);
+      if (misses_after - misses_before != 1 || u_l2.requests - requests_before != 1)
+        fail($sformatf("model_case_4 latency %0d: %0d misses and %0d requests for one missing line",
+                       u_l2.latency_min, misses_after - misses_before, u_l2.requests - requests_before));
+    end
+    u_l2.latency_min = 6;
+    u_l2.latency_max = 30;
+    check_no_protocol_error();
   endtask
 
   task automatic test_redirect();
@@ -1123,7 +1191,7 @@ module ifu_tb;
     send_update(make_update({key, trained_start}, 1'b1, one_ahead_pair));
     // another start slot of the block has its own row
     send_update(make_update({key, trained_start ^ 3'd4}, 1'b1, random_pair(64)));
-    // same row and tag as start slot trained_start ^ 2, but a different stored start slot, so a redirect there must miss
+    // same row and tag as start slot trained_start ^ 2 but another stored start slot, so a redirect there misses
     send_update(make_update({key ^ 39'd1, trained_start ^ 3'd3}, 1'b1, random_pair(64)));
     wait_cycles(30);
     for (int count = 0; count < 8; count++) begin
@@ -1143,6 +1211,30 @@ module ifu_tb;
       wait_cycles($urandom_range(2, 30));
     end
     wait_cycles(200);
+
+    // model_case_6: a second pair misses on a line that is already requested
+    u_l2.latency_min = 60;
+    u_l2.latency_max = 60;
+    for (int trial = 0; trial < 4; trial++) begin
+      bit [43:6] line;
+      pair_t second;
+      park(3000);
+      ready_hold_low = 1'b0;
+      line = region_base[43:6] + 38'h2000 + 38'(32 * trial);
+      second = line_pair(line, 3'd2 + 3'(trial));
+      second.a.exit_slot = 3'd5 + 3'(trial % 3);
+      second.a.taken = 1'b1;
+      second.b = '{block: {line, 1'b0}, start: 3'(trial), exit_slot: 3'd7, taken: 1'b0};
+      send_pair_redirect(line_pair(line, 3'(trial)));
+      wait_line_request(line, 1, 300, "model_case_6 first miss");
+      wait_cycles(1 + 8 * trial);
+      send_pair_redirect(second);
+      wait_groups(2, 3000);
+      if (u_l2.line_request_count(line) != 1)
+        fail($sformatf("model_case_6: line %0h requested %0d times", {line, 6'b0}, u_l2.line_request_count(line)));
+    end
+    u_l2.latency_min = 6;
+    u_l2.latency_max = 30;
     check_no_protocol_error();
   endtask
 
@@ -1349,7 +1441,7 @@ module ifu_tb;
       fail($sformatf("redirect accepted %0d cycles after reset", last_redirect_cycle - release_cycle));
     wait_groups(16, 4000);
 
-    // refill channel across core resets: idle, with a request out, with the reply in reset
+    // model_case_1: refill channel across core resets, idle, with a request out, with the reply in reset
     ready_percent = 100;
     park(3000);
     core_reset(5);
@@ -1392,6 +1484,37 @@ module ifu_tb;
     u_l2.latency_max = 40;
     send_pair_redirect(random_pair(2048));
     wait_groups(8, 3000);
+
+    // model_case_2: a one-cycle core reset placed across the L2's credit pulses after refill_rst_n rises
+    for (int offset = 0; offset < 6; offset++) begin
+      realtime fall_time;
+      int waited;
+      park(3000);
+      ready_hold_low = 1'b0;
+      core_reset(4);
+      while (refill_rst_n !== 1'b1)
+        @(negedge clk);
+      repeat (offset)
+        @(negedge clk);
+      core_reset(1);
+      waited = 0;
+      while (refill_rst_n !== 1'b0 && waited < 10) begin
+        @(posedge clk);
+        waited++;
+      end
+      fall_time = $realtime;
+      while (refill_rst_n !== 1'b1 && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 400 || $realtime - fall_time < period_ns)
+        fail($sformatf("model_case_2 offset %0d: refill_rst_n low for %0.2f ns", offset, $realtime - fall_time));
+      wait_ready(2000);
+      send_pair_redirect(random_pair(2048));
+      wait_groups(8, 3000);
+      check_no_protocol_error();
+    end
+
     // retrain the same loop, because a new program would rewrite lines that may still be cached
     train_loop();
     start_loop(1);
@@ -1539,6 +1662,32 @@ module ifu_tb;
       if (u_l2.line_request_count(line) < 2)
         fail($sformatf("line %0h was not requested again after invalidate-all", {line, 6'b0}));
     end
+
+    // model_case_5: invalidate-all against the write burst of a fill. The reply latency moves the beats across
+    // the start of the sweep, and in every case the line must miss again after the sweep.
+    for (int trial = 0; trial < 12; trial++) begin
+      u_l2.latency_min = 2 + 2 * trial;
+      u_l2.latency_max = u_l2.latency_min;
+      park(3000);
+      ready_hold_low = 1'b0;
+      line = region_base[43:6] + 38'h4000 + 38'(32 * trial);
+      p = line_pair(line, 3'(trial));
+      send_pair_redirect(p);
+      wait_line_request(line, 1, 300, "model_case_5 miss");
+      fork
+        apb_write(REG_CMD, 32'h1);
+        begin
+          wait (apb_penable === 1'b1);
+          note_sweep();
+        end
+      join
+      wait_groups(4, 3000);
+      send_pair_redirect(p);
+      wait_groups(2, 3000);
+      if (u_l2.line_request_count(line) < 2)
+        fail($sformatf("model_case_5 latency %0d: line %0h valid after invalidate-all", u_l2.latency_min,
+                       {line, 6'b0}));
+    end
     u_l2.latency_min = 6;
     u_l2.latency_max = 30;
     park(4000);
@@ -1623,6 +1772,42 @@ module ifu_tb;
     wait_groups(4, 4000);
     if (u_l2.line_request_count(line) < 2)
       fail($sformatf("line %0h not fetched again after MBIST", {line, 6'b0}));
+
+    // model_case_3: the MBIST drain meets an entry that already holds both beats. The reply latency moves the
+    // beats across the start of the drain.
+    for (int trial = 0; trial < 8; trial++) begin
+      longint stop_cycle;
+      u_l2.latency_min = 2 + 4 * trial;
+      u_l2.latency_max = u_l2.latency_min;
+      park(3000);
+      line = region_base[43:6] + 38'h3000 + 38'(32 * trial);
+      p = line_pair(line, 3'(trial));
+      u_jtag.scan_ir(IR_MBIST_CTRL, captured);
+      u_jtag.scan_dr_hold(1, 64'h1);
+      send_pair_redirect(p);
+      u_jtag.enter_update();
+      wait_line_request(line, 1, 300, "model_case_3 miss");
+      request_cycle = cycle;
+      note_sweep();
+      u_jtag.finish_update();
+      ready_hold_low = 1'b0;
+      while (redir_ready === 1'b1 && cycle - request_cycle < 400)
+        @(negedge clk);
+      stop_cycle = cycle;
+      mbist_wait_done(fails);
+      if (fails != 0)
+        fail($sformatf("model_case_3 latency %0d: MBIST fail bits %b", u_l2.latency_min, fails));
+      mbist_start(1'b0);
+      wait_groups(4, 4000);
+      // the pair may have been delivered before the drain, so it is sent again; no line survives MBIST
+      send_pair_redirect(p);
+      wait_groups(2, 3000);
+      if (u_l2.line_request_count(line) < 2)
+        fail($sformatf("model_case_3 latency %0d: line %0h not fetched again after MBIST", u_l2.latency_min,
+                       {line, 6'b0}));
+      $display("model_case_3: beats after %0d cycles, fetch stopped %0d cycles after the request",
+               u_l2.latency_min, stop_cycle - request_cycle);
+    end
     u_l2.latency_min = 6;
     u_l2.latency_max = 30;
     park(3000);
