@@ -1,6 +1,7 @@
 source /opt/signoff/sdc.tcl
 
 set clk_period 1250
+set shift_clocks_in_phase 0
 source constraints/clocks.tcl
 
 # memory test

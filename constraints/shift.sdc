@@ -1,6 +1,7 @@
 source /opt/signoff/sdc.tcl
 
 set clk_period 10000
+set shift_clocks_in_phase 1
 source constraints/clocks.tcl
 
 # scan shift
@@ -10,8 +11,3 @@ set_case_analysis 1 [get_ports test_mode]
 source constraints/derates.tcl
 source constraints/ports.tcl
 
-# scan enable at the apb flops
-# scan_en is timed against the clock of the flops that it reaches, with the same budget, so neither of its two arrivals
-# is a crossing
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
