@@ -178,8 +178,9 @@ Second review
        discarded by an accepted redirect, or an idle unit. If none comes within 16 cycles, the stream holds for
        exactly one cycle to write it. No prediction is replaced.
      - Bench run ``+test=update`` with ``upd_valid`` held high on the workload. Every update is written within 17
-       cycles, the stream equals the model's and at most one cycle is lost per update. Bench run ``+test=workload``
-       keeps 1000 groups per 1000 cycles.
+       cycles, the stream equals the model's and at most one cycle is lost per update. Single updates in the same
+       stream see ``upd_ready`` high again exactly 17 edges after acceptance. Bench run ``+test=workload`` keeps
+       1000 groups per 1000 cycles.
    * - RV2-7
      - The fill buffer as a fifth crossbar source adds 2 x 512 bits of crossbar in the most congested band, to save
        only the few cycles of a write burst per miss against an L2 latency of tens of cycles.

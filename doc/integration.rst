@@ -62,10 +62,12 @@ the actual next PC after slot ``dec_split - 1``, branch or not. A redirect carri
 exit slot and taken flag.
 
 The target table learns only through the update port. For each pair *n* that it wants predicted, the back end or
-main predictor writes a two-ahead entry indexed by pair *n*'s A block with pair *n+2*. For pair 1 after a redirect it
-writes a one-ahead entry indexed by the redirect's block. An entry is removed with ``upd_clear``. Updates are
-accepted one at a time and each is written within 17 cycles, so a stream of updates costs at most one fetch cycle
-per update.
+main predictor writes a two-ahead entry indexed by pair *n*'s start PC, its A block and A start slot, which is the
+``dec_pc`` of that pair's group, with pair *n+2*. For pair 1 after a redirect it writes a one-ahead entry indexed by
+the redirect's PC (``redir_pc``, block and start slot). A pair that begins inside a block therefore has its own
+entry, apart from a pair that begins at slot 0 of the same block. An entry is removed with ``upd_clear``. Updates
+are accepted one at a time and each is written within 16 cycles of its acceptance, so a stream of updates costs at
+most one fetch cycle per update.
 
 Decode must drive ``dec_ready`` within its 500 ps budget. The unit uses it without a port register, so any delay
 beyond the budget falls on the unit's thinnest path. A group can be withdrawn in the cycle after a redirect is

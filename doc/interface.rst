@@ -509,8 +509,10 @@ back to back, and the last one sets the stream.
 ``redir_ready`` is 1 except in core reset, during a sweep and while MBIST waits for or owns the macros.
 ``upd_ready`` is 1 when the update buffer is empty, except in the same three states.
 
-Decode may change ``dec_ready`` in any cycle. A group offered on the decode port stays there unchanged until it is
-taken, with two exceptions. The cycle after a redirect is accepted, ``dec_valid`` is 0 and the group is discarded.
+Decode may change ``dec_ready`` in any cycle. In every cycle in which ``dec_valid`` is 0, ``dec_count``,
+``dec_split`` and ``dec_taken`` are 0, and the other decode outputs carry no meaning. A group offered on the decode
+port stays there unchanged until it is taken, with two exceptions. The cycle after a redirect is accepted,
+``dec_valid`` is 0 and the group is discarded.
 During a sweep or while MBIST waits for or owns the macros, ``dec_valid`` is 0 and the same group is offered again
 afterwards.
 
@@ -620,9 +622,11 @@ after a redirect, which is ``redir_pc``, and holds pair 1. A prediction is used 
 equals the stored one in tag and start slot, so ``upd_index_pc[4:2]`` must be the start slot of the indexing pair
 even when that pair does not begin at slot 0. With ``upd_clear`` set the row is written invalid.
 
-An accepted update is written within 17 cycles, in the first table cycle that no prediction needs or, after 16
-cycles, in one cycle for which the pair stream is held. ``upd_ready`` rises again in the cycle after the write. The
-update never changes a prediction other than through the row it writes.
+An update accepted at edge *t* is written in the first table cycle after *t* that no prediction needs, and at the
+latest at edge *t* + 16, for which the pair stream is held for one cycle. ``upd_ready`` is 1 again in the cycle
+after the write. In a stream with no free table cycle, such as the sustained workload with decode always ready,
+``upd_ready`` is therefore first sampled 1 again at exactly edge *t* + 17, and updates held at the port are accepted
+every 17 cycles. The update never changes a prediction other than through the row it writes.
 
 Refill channel
 ==============
@@ -657,6 +661,17 @@ Protocol errors are counted in ``PROTOCOL``, set ``STATUS.protocol_error`` and o
 
 A beat for an entry that has been discarded by invalidate-all or by an MBIST start is not an error. It is taken and
 dropped.
+
+Replacement
+-----------
+
+The line that a fill writes goes to the lowest-numbered invalid way of its set, as read by the fill's own write
+burst. When all four ways are valid, it goes to the way named by a round-robin pointer, which is one two-bit
+register for the whole cache, not one per set. After every fill that writes the cache, the pointer becomes the
+victim's way plus one, modulo four, whether the victim was an invalid way or the pointer's own. A discarded fill
+leaves it unchanged. Its value after a core reset or a sweep is free, but every fill sets it, so the victims can be
+predicted once one fill has been written. For example, six lines of one set fetched after a sweep with no other fill
+take ways 0, 1, 2 and 3 and then ways 0 and 1, so the fifth and sixth lines evict the first and second.
 
 APB registers
 =============

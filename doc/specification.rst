@@ -178,10 +178,11 @@ it writes the row with valid clear.
 
 The unit buffers one update. The buffered update is written in the first table cycle whose read no prediction
 needs: a hold of the pair stream for any reason (second cycle of a conflicting pair, miss wait, full queue, fill
-write), the table cycle discarded by an accepted redirect, or an idle unit. If no such cycle comes within 16 cycles
-of acceptance, the stream is held for exactly one cycle to write it, and the read is repeated after the write. An
-update never replaces a prediction by the sequential successor, so the predicted stream depends only on the table's
-contents.
+write), the table cycle discarded by an accepted redirect, or an idle unit. If no such cycle comes by the sixteenth
+edge after acceptance, the stream is held at that edge for exactly one cycle to write it, and the read is repeated
+after the write. An update never replaces a prediction by the sequential successor, so the predicted stream depends
+only on the table's contents. The resulting port timing, which is exact in a stream with no free table cycle, is
+given in the Interface document under Update port.
 
 Pipeline
 ========
@@ -275,8 +276,9 @@ stream holds, never inside a conflicting pair's two cycles, and stay granted for
 #. Write both data rows, beat *b* to bank group ``{line[6], b}`` at row ``{set[12:7], way}``.
 #. Write the victim's tag word ``{1, tag}`` in both copies, and free the entry.
 
-The victim is the first invalid way found by the burst's own tag read, else a round-robin pointer. The pointer
-becomes victim + 1 after every fill, so two consecutive fills never choose the same way. After a burst the held
+The victim is the first invalid way found by the burst's own tag read, else a round-robin pointer shared by all
+sets. The pointer becomes victim + 1 after every fill, so two consecutive fills never choose the same way. The
+Interface document gives the rule in full under Replacement. After a burst the held
 pair reads its tags again before any compare is used, so a lookup whose tag read came before the invalidate never
 reads data after the data write. A discarded entry frees itself after its second beat without a macro access.
 

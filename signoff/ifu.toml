@@ -1,6 +1,9 @@
 include = "signoff/ifu.limits.toml"
 design = "design.json"
 
+# in scan shift the tester drives clk and pclk in phase; every other mode bounds them as asynchronous
+related_clocks = [["clk", "pclk"]]
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"

@@ -58,6 +58,48 @@ module ifu_apb_driver (
     busy = 1'b0;
   endtask
 
+  // transfers with no idle cycle between them, psel held from one access phase into the next setup phase
+  task automatic access_chain(input bit writes[$], input bit [11:0] addrs[$], input bit [31:0] wdatas[$],
+                              output bit [31:0] rdatas[$], output bit slverrs[$], output int waits[$]);
+    int limit;
+    int count;
+    limit = 4000;
+    wait (!busy);
+    busy = 1'b1;
+    rdatas.delete();
+    slverrs.delete();
+    waits.delete();
+    @(negedge pclk);
+    foreach (addrs[position]) begin
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = writes[position];
+      paddr = addrs[position];
+      pwdata = wdatas[position];
+      @(negedge pclk);
+      penable = 1'b1;
+      count = 0;
+      forever begin
+        @(posedge pclk);
+        if (pready === 1'b1)
+          break;
+        count++;
+        if (count > limit) begin
+          $display("BENCH FAIL apb: no pready for %0h after %0d cycles at %0t", addrs[position], limit, $realtime);
+          errors++;
+          break;
+        end
+      end
+      rdatas.push_back(prdata);
+      slverrs.push_back(pslverr);
+      waits.push_back(count);
+      @(negedge pclk);
+    end
+    psel = 1'b0;
+    penable = 1'b0;
+    busy = 1'b0;
+  endtask
+
   task automatic read(input bit [11:0] addr, output bit [31:0] rdata, output bit slverr);
     int waits;
     access(1'b0, addr, '0, rdata, slverr, waits);

@@ -19,6 +19,7 @@ module ifu_tb;
   localparam bit [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam bit [3:0] IR_BYPASS = 4'b1111;
   localparam int UPDATE_DEADLINE = 18;
+  localparam int FORCED_WRITE_READY = 17;
   localparam int SWEEP_CYCLES = 256;
 
   // clocks and resets
@@ -207,6 +208,9 @@ module ifu_tb;
   longint updates_accepted = 0;
   longint last_redirect_cycle = -100;
   longint last_transfer_cycle = -100;
+  longint last_update_cycle = -100;
+  longint last_update_ready_rise = -100;
+  bit     previous_upd_ready = 1'b0;
   longint release_cycle = 0;
   int     latency_last = -1;
   bit     latency_armed = 1'b0;
@@ -405,7 +409,14 @@ module ifu_tb;
         fail("control output unknown");
       if (sweep_check && cycle - release_cycle < SWEEP_CYCLES - 6 && (redir_ready === 1'b1 || dec_valid === 1'b1))
         fail("redirect port open during the sweep after reset");
+      if (dec_valid !== 1'b1 && {dec_count, dec_split, dec_taken} !== 9'b0)
+        fail($sformatf("dec_count %h dec_split %h dec_taken %b with dec_valid %b", dec_count, dec_split, dec_taken,
+                       dec_valid));
     end
+
+    if (upd_ready === 1'b1 && !previous_upd_ready)
+      last_update_ready_rise = cycle;
+    previous_upd_ready = upd_ready === 1'b1;
 
     seen.instr = dec_instr;
     seen.predecode = dec_predecode;
@@ -460,6 +471,7 @@ module ifu_tb;
         update_wait_max = update_wait;
       update_wait = 0;
       updates_accepted++;
+      last_update_cycle = cycle;
       update.index_pc = upd_index_pc;
       update.one_ahead = upd_one_ahead;
       update.clear = upd_clear;
@@ -917,7 +929,7 @@ module ifu_tb;
     previous_count = groups_total;
     wait_cycles(window);
     groups = groups_total - previous_count;
-    rate = int'((groups * 1000 + window / 2) / window);
+    rate = int'(groups * 1000 / window);
   endtask
 
   // resets
@@ -982,8 +994,8 @@ module ifu_tb;
     $display("FIGURE redirect_latency_cycles %0d", latency_worst);
     if (u_l2.requests != requests_before)
       fail("refill requests during the measured window");
-    if (rate < 995)
-      fail($sformatf("sustained rate %0d groups per 1000 cycles", rate));
+    if (rate < 1000)
+      fail($sformatf("sustained rate %0d groups per 1000 cycles (%0d groups in 2400 cycles)", rate, groups));
     if (latency_worst > 8 || latency_worst < 1)
       fail($sformatf("redirect latency %0d cycles", latency_worst));
     check_group_counter();
@@ -1041,6 +1053,72 @@ module ifu_tb;
       send_pair_redirect(random_pair(span));
       wait_cycles(gap);
       elapsed += gap;
+    end
+  endtask
+
+  // two sets of the cache as the unit must fill them: the first invalid way, else the round-robin pointer,
+  // which is shared by all sets and becomes victim + 1 after every fill
+  bit [43:6] model_line [2][4];
+  bit        model_valid [2][4];
+  int        victim_pointer = 0;
+
+  // the pointer keeps its value, which is free after a reset, because the first fills take invalid ways
+  function automatic void set_model_clear();
+    foreach (model_valid[set_index, way])
+      model_valid[set_index][way] = 1'b0;
+  endfunction
+
+  // 1 when the line misses, after the model has filled it
+  function automatic bit set_model_access(int set_index, bit [43:6] line);
+    int victim;
+    for (int way = 0; way < 4; way++)
+      if (model_valid[set_index][way] && model_line[set_index][way] == line)
+        return 1'b0;
+    victim = victim_pointer;
+    for (int way = 3; way >= 0; way--)
+      if (!model_valid[set_index][way])
+        victim = way;
+    model_valid[set_index][victim] = 1'b1;
+    model_line[set_index][victim] = line;
+    victim_pointer = (victim + 1) % 4;
+    return 1'b1;
+  endfunction
+
+  // six lines of one set and one line of the next, each fetched by a pair that the table predicts to repeat, so
+  // no other line is read. The fill in the other set moves the shared pointer before the first eviction.
+  task automatic check_set_fills();
+    bit [43:6] lines [7];
+    pair_t pairs [7];
+    int visits [$];
+    visits = '{0, 1, 2, 3, 6, 4, 5, 5, 4, 3, 0, 2, 1, 5, 3, 4, 0, 6, 1, 1, 2};
+    core_reset(4);
+    wait_ready(2000);
+    set_model_clear();
+    foreach (lines[position]) begin
+      lines[position] = {31'h0005_6710 + 31'(position), 7'h2b};
+      if (position == 6)
+        lines[position] = {31'h0005_6790, 7'h2c};
+      pairs[position] = line_pair(lines[position], 3'd4);
+      send_update(make_update(start_pc(pairs[position]), 1'b1, pairs[position]));
+      send_update(make_update(start_pc(pairs[position]), 1'b0, pairs[position]));
+    end
+    wait_cycles(30);
+    foreach (visits[position]) begin
+      int line_index;
+      bit expect_miss;
+      longint requests_before;
+      int line_before;
+      line_index = visits[position];
+      expect_miss = set_model_access(line_index == 6 ? 1 : 0, lines[line_index]);
+      requests_before = u_l2.requests;
+      line_before = u_l2.line_request_count(lines[line_index]);
+      send_pair_redirect(pairs[line_index]);
+      wait_groups(6, 3000);
+      if (u_l2.requests - requests_before != longint'(expect_miss) ||
+          u_l2.line_request_count(lines[line_index]) - line_before != int'(expect_miss))
+        fail($sformatf("set fill visit %0d, line %0h: %0d requests (%0d for the line), expected %0d", position,
+                       {lines[line_index], 6'b0}, u_l2.requests - requests_before,
+                       u_l2.line_request_count(lines[line_index]) - line_before, expect_miss));
     end
   endtask
 
@@ -1134,6 +1212,9 @@ module ifu_tb;
     end
     u_l2.latency_min = 6;
     u_l2.latency_max = 30;
+    check_no_protocol_error();
+
+    check_set_fills();
     check_no_protocol_error();
   endtask
 
@@ -1305,6 +1386,25 @@ module ifu_tb;
              updates_accepted - updates_before, update_wait_max);
     if (groups < 1200 - (updates_accepted - updates_before) - 8)
       fail($sformatf("%0d groups in 1200 cycles with %0d updates", groups, updates_accepted - updates_before));
+    // forced writes in a stream with no free table cycle, upd_ready high again exactly 17 edges after acceptance
+    send_pair_redirect(loop_pairs[0]);
+    wait_cycles(100);
+    for (int round = 0; round < 6; round++) begin
+      int position;
+      int waited;
+      position = (3 * round) % loop_pairs.size();
+      send_update(make_update(start_pc(loop_pairs[position]), 1'b0, loop_pairs[(position + 2) % 8]));
+      waited = 0;
+      while (last_update_ready_rise <= last_update_cycle && waited < 40) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (last_update_ready_rise - last_update_cycle != FORCED_WRITE_READY)
+        fail($sformatf("forced update write: upd_ready high again %0d edges after acceptance, expected %0d",
+                       last_update_ready_rise - last_update_cycle, FORCED_WRITE_READY));
+      wait_cycles(5 + 7 * round);
+    end
+
     // read the one-ahead rows back through redirects
     for (int position = 1; position < loop_pairs.size(); position++) begin
       send_pair_redirect(loop_pairs[position]);
@@ -1572,6 +1672,87 @@ module ifu_tb;
     check_group_counter();
   endtask
 
+  // core-register accesses with no idle cycle between them, each with its own read value and handshake
+  task automatic check_apb_chain();
+    bit writes [$];
+    bit [11:0] addrs [$];
+    bit [31:0] wdatas [$];
+    bit [31:0] expected [$];
+    bit [31:0] rdatas [$];
+    bit slverrs [$];
+    int waits [$];
+    bit [11:0] counters [4];
+    counters = '{REG_GROUPS, REG_CONFLICTS, REG_MISSES, REG_PROTOCOL};
+    for (int position = 0; position < 4; position++) begin
+      bit [31:0] value;
+      value = 32'h1357_0000 + 32'(position * 32'h0101_0011);
+      writes.push_back(1'b1);
+      addrs.push_back(counters[position]);
+      wdatas.push_back(value);
+      expected.push_back(32'h0);
+      writes.push_back(1'b0);
+      addrs.push_back(counters[position]);
+      wdatas.push_back(32'hffff_ffff);
+      expected.push_back(value);
+    end
+    for (int position = 3; position >= 0; position--) begin
+      writes.push_back(1'b0);
+      addrs.push_back(counters[position]);
+      wdatas.push_back(32'h0);
+      expected.push_back(32'h1357_0000 + 32'(position * 32'h0101_0011));
+    end
+    foreach (counters[position]) begin
+      writes.push_back(1'b1);
+      addrs.push_back(counters[position]);
+      wdatas.push_back(32'h0);
+      expected.push_back(32'h0);
+    end
+    foreach (counters[position]) begin
+      writes.push_back(1'b0);
+      addrs.push_back(counters[position]);
+      wdatas.push_back(32'h0);
+      expected.push_back(32'h0);
+    end
+    for (int value = 0; value < 2; value++) begin
+      writes.push_back(1'b1);
+      addrs.push_back(REG_CTRL);
+      wdatas.push_back(32'(value));
+      expected.push_back(32'h0);
+      writes.push_back(1'b0);
+      addrs.push_back(REG_CTRL);
+      wdatas.push_back(32'h0);
+      expected.push_back(32'(value));
+    end
+    writes.push_back(1'b0);
+    addrs.push_back(REG_STATUS);
+    wdatas.push_back(32'h0);
+    expected.push_back(32'h0);
+    writes.push_back(1'b0);
+    addrs.push_back(REG_ID);
+    wdatas.push_back(32'h0);
+    expected.push_back(APB_ID_VALUE);
+    u_apb.access_chain(writes, addrs, wdatas, rdatas, slverrs, waits);
+    if (rdatas.size() != addrs.size())
+      fail($sformatf("back-to-back apb: %0d of %0d accesses completed", rdatas.size(), addrs.size()));
+    foreach (rdatas[position]) begin
+      string what;
+      string kind;
+      kind = "read";
+      if (writes[position])
+        kind = "write";
+      what = $sformatf("back-to-back apb access %0d, %s %0h", position, kind, addrs[position]);
+      if (slverrs[position])
+        fail($sformatf("%s answered with pslverr", what));
+      if (!writes[position] && rdatas[position] != expected[position])
+        fail($sformatf("%s reads %h, expected %h", what, rdatas[position], expected[position]));
+      // a core-register access completes through its own handshake, so never without a wait state
+      if (addrs[position] != REG_ID && waits[position] == 0)
+        fail($sformatf("%s completed without a wait state", what));
+      if (addrs[position] == REG_ID && waits[position] != 0)
+        fail($sformatf("%s had %0d wait states", what, waits[position]));
+    end
+  endtask
+
   task automatic test_apb();
     bit [31:0] data;
     bit slverr;
@@ -1601,6 +1782,7 @@ module ifu_tb;
       if (!slverr)
         fail($sformatf("unmapped write %0h without pslverr", addr));
     end
+    check_apb_chain();
 
     // table disabled
     region_base = 39'h0_1000_0000;
