@@ -12,7 +12,3 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/derates.tcl
 source constraints/ports.tcl
 
-# idle scan ports
-# scan_en is held low, so the chains never shift and the scan ports carry no data in this mode
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]

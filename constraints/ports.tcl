@@ -58,6 +58,12 @@ set_input_delay {*}$apb -max $scan_budget -add_delay [get_ports scan_en]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 
+# test mode, east edge
+# test_mode is static through a test and held by case analysis in every mode, but carries the scan budget so that
+# nothing behind it is left untimed where the case analysis is lifted
+set_input_delay {*}$core -min 0 [get_ports test_mode]
+set_input_delay {*}$core -max $scan_budget [get_ports test_mode]
+
 # asynchronous resets
 # rst_n, presetn and trst_n come from outside with no clock, and each is released through a synchronizer or acts on the tap
 # alone, so they are bounded by one core period instead of timed against a clock, and need no hold check

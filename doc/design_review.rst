@@ -100,10 +100,10 @@ First review
    * - DR-11
      - The size figures gave 1,100 cells per queue entry and 4,400 cells between depths 8 and 16, which disagree.
      - medium
-     - An entry is about 570 cells and 165 µm², and the unit about 44,000 cells. ``FQ_DEPTH`` is set within 8 to 16
-       at the first synthesis to come nearest 50,000, and otherwise the planned size follows the measured one, with
-       no logic added.
-     - First synthesis, with the fetch queue's cell count and area per entry.
+     - ``FQ_DEPTH`` is set within 8 to 16 at the first synthesis to come nearest 50,000, and otherwise the planned
+       size follows the measured one, with no logic added. Run S1 measured 722 cells and 153 µm² an entry and 45,633
+       cells at depth 16, so the depth is 16 and the planned size is about 45,600 cells.
+     - First synthesis, runs S1a and S1b at depths 8 and 16.
    * - DR-12
      - Sign-off adds the requirement's macro estimates to the clock energy in each macro's Liberty (about 2.15 mW at
        800 MHz), so it counts about 47 mW of macro power where the requirement counts 16.8 mW.
@@ -129,13 +129,15 @@ Second review
      - Fix
      - Covered by
    * - RV2-1
-     - A pair has read its tags when invalidate-all or an MBIST start arrives. It either reads its data after the
-       sweep, so stale code passes the command, or is dropped with the stage, so the fetch stream loses a group
-       without a redirect.
+     - A pair misses and waits for its fill. Invalidate-all then discards the fill, so no valid tag is ever written,
+       and a pair that replays only when its line is written waits for ever while the back end waits for its
+       instructions. An MBIST start that discards the fill leaves the pair in the same state.
      - high
-     - Pairs that have not reached the merge stage are squashed, and after the sweep fetch restarts from the oldest
-       of them, which misses and requests its line again. Groups already merged or queued are delivered.
-     - Bench runs ``+test=apb`` and ``+test=jtag``, both under traffic.
+     - Pairs that have not reached the merge stage, the waiting pair among them, are squashed. When the sweep ends,
+       fetch restarts from the oldest of them, which misses and requests its line again. The MBIST drain does the
+       same. Groups already merged or queued are delivered.
+     - Bench runs ``+test=apb`` (invalidate-all while a pair waits on a fill) and ``+test=jtag`` (MBIST start two
+       cycles after a request), both under traffic, and the fill pipeline model.
    * - RV2-2
      - The table's index and 15-bit partial tag alias, so a hit can predict a pair that does not follow the group
        before it. The plan did not say which PCs the back end checks, so a wrong sequential continuation could be
@@ -149,9 +151,11 @@ Second review
      - The macros are black boxes to scan and read X in simulation, so capture cannot observe the address, steering
        and write logic before them, and the flip-flops after them capture X.
      - medium
-     - Each wrapper has a bypass register, clocked only in test mode, that captures the write data folded with
-       address, ``ce`` and ``we``, and drives the read data in test mode.
-     - Scan shift simulation through every chain, and sign-off timing in the capture mode.
+     - Each wrapper has a bypass register that captures the write data folded with address, ``ce`` and ``we``, and
+       drives the read data in test mode. Its clock gate opens on every access and always in test mode, so the
+       register is clocked and timed in every mode.
+     - Capture-mode timing after placement (run P3). No ATPG or capture simulation has been run, so the fault
+       coverage of this logic is not measured.
    * - RV2-4
      - A one-ahead entry and a two-ahead entry of the same block shared one row, so training one evicted the other,
        and a loop entered by a redirect kept mispredicting.
@@ -188,3 +192,11 @@ Second review
      - Dropped. The fill buffer feeds only the data macros, and a waiting pair replays from the tag stage after its
        fill has written the cache.
      - Bench run ``+test=refill``.
+   * - RV2-8
+     - Found by the bench on the review's 12-instruction loop. The trained loop settles into three pairs, two of
+       which start in block X (at X0 and X4) and need different predictions, so a table keyed by the A block alone
+       keeps evicting one of them.
+     - high
+     - The key is the indexing pair's start PC: the start slot is XORed into the index and stored in the row, and
+       ``upd_index_pc`` is widened to ``[43:2]``.
+     - Bench run ``+test=loop`` (no redirect in the trained second half of 200 iterations).

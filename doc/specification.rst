@@ -321,10 +321,11 @@ synchronizers (``sync_stage1``) and the TAP's own registers. They are stitched i
 their lengths are within ten flip-flops of each other, and a lockup latch is placed wherever a chain passes between
 ``clk`` and ``pclk``. ``test_mode`` bypasses the reset synchronizers and forces every clock gate open.
 
-The macros are black boxes to scan. Each wrapper therefore has a bypass register of the data width, clocked only
-while ``test_mode`` is 1, that captures the write data XORed with a fold of the address, ``ce`` and ``we``. In test
-mode the wrapper's read data comes from this register, so capture observes the macro's inputs and controls the logic
-after its outputs.
+The macros are black boxes to scan. Each wrapper therefore has a bypass register of the data width that captures the
+write data XORed with a fold of the address, ``ce`` and ``we``. In test mode the wrapper's read data comes from this
+register, so capture observes the macro's inputs and controls the logic after its outputs. Its clock gate opens on
+every macro access and always in test mode. A gate held shut in functional use would leave the register unclocked,
+and so untimed, in the functional modes.
 
 Clocks, resets and modes
 ========================

@@ -1,4 +1,4 @@
-set database build/flow/stitch.odb
+set database $::env(FLOW_BUILD)/stitch.odb
 if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
 }
