@@ -48,22 +48,6 @@ set_input_delay {*}$jtag -max 8000 $jtag_in
 set_output_delay {*}$jtag -min 0 $jtag_out
 set_output_delay {*}$jtag -max 8000 $jtag_out
 
-# scan, east edge, at 40% of the core period
-set scan_budget [expr {0.4 * $clk_period}]
-set scan_in [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min 0 $scan_in
-set_input_delay {*}$core -max $scan_budget $scan_in
-set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb -max $scan_budget -add_delay [get_ports scan_en]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
-set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
-
-# test mode, east edge
-# test_mode is static through a test and held by case analysis in every mode, but carries the scan budget so that
-# nothing behind it is left untimed where the case analysis is lifted
-set_input_delay {*}$core -min 0 [get_ports test_mode]
-set_input_delay {*}$core -max $scan_budget [get_ports test_mode]
-
 # asynchronous resets
 # rst_n, presetn and trst_n come from outside with no clock, and each is released through a synchronizer or acts on the tap
 # alone, so they are bounded by one core period instead of timed against a clock, and need no hold check

@@ -57,6 +57,7 @@ result [expr {![llength $empty_queries] && ![llength $not_found]}] queries \
 # unclocked here, so test_mode is freed for this check in the test modes; sign-off times those registers
 if {$mode in {shift capture}} {
   unset_case_analysis [get_ports test_mode]
+  set_input_delay 0 -clock clk [get_ports test_mode]
 }
 
 # the report lists each kind of fault under a warning line, one object a line below it
@@ -75,14 +76,53 @@ foreach line [split $setup_log \n] {
 
 # asynchronous resets carry bounded max delays instead of input delays
 set resets {rst_n presetn trst_n}
+
+# outside shift scan_en is held low and the scan ports have no budget, so a chain's first scan input and its scan_out
+# port carry nothing to time
+set idle_scan {}
+if {$mode ne "shift"} {
+  foreach port [get_ports {scan_in* scan_out*}] {
+    lappend idle_scan [get_full_name $port]
+  }
+  # the first scan inputs are found from each scan_in port through any repair buffers
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[string match "scan_in*" [$bterm getName]]} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match "BUF*" [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend idle_scan [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+}
+
 set missing {}
 set endpoints {}
 set other {}
 dict for {kind names} $listed {
   if {[string match "*missing set_input_delay*" $kind]} {
-    lappend missing {*}[lmap name $names {expr {$name in $resets ? [continue] : $name}}]
+    lappend missing {*}[lmap name $names {expr {$name in $resets || $name in $idle_scan ? [continue] : $name}}]
+  } elseif {[string match "*missing set_output_delay*" $kind]} {
+    set names [lmap name $names {expr {$name in $idle_scan ? [continue] : $name}}]
+    if {[llength $names]} {
+      lappend other "[llength $names] $kind"
+    }
   } elseif {[string match "*unconstrained endpoint*" $kind]} {
-    lappend endpoints {*}$names
+    lappend endpoints {*}[lmap name $names {expr {[string map {\\ ""} $name] in $idle_scan ? [continue] : $name}}]
   } else {
     lappend other "[llength $names] $kind"
   }

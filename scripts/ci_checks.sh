@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# runs the landing checks in order and closes with a count; a step that cannot run counts as failed
+# runs the landing checks and closes with a count; a step that cannot run counts as failed
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,14 +9,13 @@ passed=0
 failed=0
 failures=()
 
-step() {
+report() {
     local name=$1
-    shift
-    echo "=== $name: $*"
-    if "$@" > "$logs/$name.log" 2>&1; then
+    local status=$2
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "--- $name passed"
-        tail -n 5 "$logs/$name.log"
+        tail -n 6 "$logs/$name.log"
     else
         failed=$((failed + 1))
         failures+=("$name")
@@ -25,12 +24,28 @@ step() {
     fi
 }
 
-step bench    signoff run signoff/ifu.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_bench
-step xprop    tests/xprop/run.sh
-step place    make --no-print-directory stitch
-step early    signoff run signoff/ifu.toml --early build/flow/stitch.odb -j 8 --out build/signoff/ci_early
-step floorplan make --no-print-directory check-floorplan
-step constraints make --no-print-directory check-constraints
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    "$@" > "$logs/$name.log" 2>&1
+    report "$name" $?
+}
+
+# the bench and its mutants run beside the flow, on their own cores
+echo "=== bench: signoff lock, design, bench and mutants (in the background)"
+signoff run signoff/ifu.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_bench \
+    > "$logs/bench.log" 2>&1 &
+bench_pid=$!
+
+step xprop tests/xprop/run.sh
+step place make --no-print-directory FLOW_THREADS=8 place
+step floorplan make --no-print-directory FLOW_THREADS=8 check-floorplan
+step constraints make --no-print-directory FLOW_THREADS=8 check-constraints
+step early signoff run signoff/ifu.toml --early build/flow/stitch.odb -j 8 --out build/signoff/ci_early
+
+wait "$bench_pid"
+report bench $?
 
 if ((failed)); then
     echo "failed: ${failures[*]}"
