@@ -9,6 +9,10 @@ source constraints/clocks.tcl
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# idle scan inputs
+# with scan_en low the chains' first scan inputs take no data, so scan_in is held low like scan_en
+set_case_analysis 0 [get_ports scan_in*]
+
 source constraints/derates.tcl
 source constraints/ports.tcl
 

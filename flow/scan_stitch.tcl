@@ -163,7 +163,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # a lockup latch shares the clock net of the flop before it and is transparent while that clock is low, so the bit
 # it passes on changes half a cycle late and a late edge of the next clock still samples the old one
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set records {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -203,13 +204,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # port driver, placed at the core edge beside the pin
+  # scan_out is gated by scan_en, so it stays low outside shift and the at-speed modes have no scan output to time
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set driver [odb::dbInst_create $block $buffer_master scan_out_driver_$chain]
+  set driver [odb::dbInst_create $block $gate_master scan_out_driver_$chain]
   [$driver findITerm A] connect $net
+  [$driver findITerm B] connect $scan_enable
   [$driver findITerm Y] connect [$scan_out getNet]
   set pin [$scan_out getBBox]
-  set x [expr {[$core xMax] - [$buffer_master getWidth]}]
-  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  set x [expr {[$core xMax] - [$gate_master getWidth]}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$gate_master getHeight])}]
   $driver setLocation $x $y
   $driver setPlacementStatus PLACED
 

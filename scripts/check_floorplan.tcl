@@ -151,6 +151,8 @@ proc leaves {net} {
         set next [[$inst findITerm Y] getNet]
       } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         set next [[$inst findITerm GCLK] getNet]
+      } elseif {[string match scan_out_driver_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set next [[$inst findITerm Y] getNet]
       } else {
         lappend found pin $iterm
         continue
