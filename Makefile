@@ -33,3 +33,25 @@ early: $(FLOW_BUILD)/stitch.odb
 picture: $(FLOW_BUILD)/stitch.odb
 	LAYOUT_DB=$(FLOW_BUILD)/stitch.odb LAYOUT_DEF=$(FLOW_BUILD)/stitch.def openroad -exit -no_splash scripts/write_def.tcl
 	klayout -b -r scripts/layout_picture.py -rd layout=$(FLOW_BUILD)/stitch.def -rd image=$(FLOW_BUILD)/place.png
+
+# own checks on the stitched database; the routed ones follow from the final database
+.PHONY: scan-shift xprop-netlist vt-share utilization hold-buffers clock-tree
+scan-shift: $(FLOW_BUILD)/stitch.odb
+	DATABASE=$(FLOW_BUILD)/stitch.odb CHAINS=$(FLOW_BUILD)/chains.txt OUT=$(FLOW_BUILD)/scan_shift scripts/scan_shift_sim.sh
+
+# the four-state run reads the netlist and cell models that the scan shift wrote
+xprop-netlist: scan-shift
+	DESIGN_FILES=$(FLOW_BUILD)/scan_shift/netlist.v OUT=$(FLOW_BUILD)/xprop_netlist \
+	  CELL_MODELS="tb/ifu_bench_pkg.sv $(wildcard tb/models/*.v) $(FLOW_BUILD)/scan_shift/cell_models.v" tests/xprop/run.sh
+
+vt-share: $(FLOW_BUILD)/stitch.odb
+	CHECK_DB=$< $(OPENROAD) scripts/vt_share.tcl
+
+utilization: $(FLOW_BUILD)/stitch.odb $(FLOW_BUILD)/synth.v
+	CHECK_DB=$< SYNTH_NETLIST=$(FLOW_BUILD)/synth.v $(OPENROAD) scripts/utilization.tcl
+
+hold-buffers: $(FLOW_BUILD)/cts.odb
+	CHECK_DB=$< $(OPENROAD) scripts/hold_buffers.tcl
+
+clock-tree: $(FLOW_BUILD)/cts.odb
+	CHECK_DB=$< $(OPENROAD) scripts/clock_tree.tcl

@@ -184,7 +184,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_q]
       [$latch findITerm Q] connect $net
       lappend cells "lockup $name"
       incr latches

@@ -42,7 +42,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
   if {!$signals} continue
-  switch -regexp -matchvar match -- [$master getName] {
+  switch -regexp -- [$master getName] {
     {_ASAP7_75t_SL$} { set flavour SLVT }
     {_ASAP7_75t_L$} { set flavour LVT }
     {_ASAP7_75t_R$} { set flavour RVT }
