@@ -36,6 +36,3 @@ mbist      0         0         ``u_front.u_fill.entry_beat0_seen[0]`` (+107.9 ps
 Compared with P2 (same RTL but for the bypass clock-gate enable), the worst func slack went from +131 to +108 ps.
 Hold is not judged before the clock tree, and nothing here is extracted, so these figures are estimates that the
 routed run must confirm.
-
-.. image:: p3_place.png
-   :width: 100%

@@ -5,17 +5,18 @@ Every run that decided something, failed ones included. Slack is in ps at the sl
 unless the record says otherwise. Placement slack uses ideal clocks and placement parasitics, so it is an estimate.
 Area is standard-cell area without the 14,085 um2 of macros.
 
-=====  ======  ============================  ==============  ========  ========  ======  ========  =====  ===========
-run    commit  what                          stage reached   WNS       TNS       hold    overflow  DRC    area (um2)
-=====  ======  ============================  ==============  ========  ========  ======  ========  =====  ===========
-P1     d973638 trial, stand-in fill unit     placement       -108.2    -783.0    n/a     n/a       n/a    6,639
-S1a    6c175e9 synthesis at FQ_DEPTH 8       synthesis       n/a       n/a       n/a     n/a       n/a    5,177
-S1b    6c175e9 synthesis at FQ_DEPTH 16      synthesis       n/a       n/a       n/a     n/a       n/a    6,398
-M1     6c175e9 mutation check                bench           n/a       n/a       n/a     n/a       n/a    n/a
-P2     cfb88e7 full RTL, FQ_DEPTH 16         placement       0         0         n/a     n/a       n/a    7,715
-M2     9e5bb56 mutation check                bench           n/a       n/a       n/a     n/a       n/a    n/a
-P3     350c812 full RTL, clean build         stitching       0         0         n/a     n/a       n/a    7,702
-=====  ======  ============================  ==============  ========  ========  ======  ========  =====  ===========
+=====  =======  ============================  ==============  ========  ========  ======  ========  =====  ===========
+run    commit   what                          stage reached   WNS       TNS       hold    overflow  DRC    area (um2)
+=====  =======  ============================  ==============  ========  ========  ======  ========  =====  ===========
+P1     d973638  trial, stand-in fill unit     placement       -108.2    -783.0    n/a     n/a       n/a    6,639
+S1a    6c175e9  synthesis at FQ_DEPTH 8       synthesis       n/a       n/a       n/a     n/a       n/a    5,177
+S1b    6c175e9  synthesis at FQ_DEPTH 16      synthesis       n/a       n/a       n/a     n/a       n/a    6,398
+M1     6c175e9  mutation check                bench           n/a       n/a       n/a     n/a       n/a    n/a
+P2     cfb88e7  full RTL, FQ_DEPTH 16         placement       0         0         n/a     n/a       n/a    7,715
+M2     9e5bb56  mutation check                bench           n/a       n/a       n/a     n/a       n/a    n/a
+P3     350c812  full RTL, clean build         stitching       0         0         n/a     n/a       n/a    7,702
+P4     dfe29fa  scan ports held at speed      stitching       0         0         n/a     n/a       n/a    7,702
+=====  =======  ============================  ==============  ========  ========  ======  ========  =====  ===========
 
 Records:
 
@@ -23,5 +24,6 @@ Records:
 - S1a and S1b: ``s1_first_synthesis.rst``
 - M1 and M2: ``m1_mutants.rst``
 - P3: ``p3_placement.rst``
+- P4: ``p4_placement.rst``
 
 No run has reached the clock tree, so hold, global-route overflow and DRC have not been measured yet.

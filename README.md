@@ -7,11 +7,11 @@ pair from the one two before. The unit holds 14 SRAM macros, a two-line fill buf
 a fetch queue of 16 entries, an APB3 register block, an IEEE 1149.1 TAP and a March C- MBIST engine, and is
 implemented flat in ASAP7 as the level `ifu`.
 
-![placed layout, run P3](runs/p3_place.png)
+![placed layout, run P4](runs/p4_place.png)
 
-The block is **not signed off**. It has been taken through global placement and scan stitching; clock tree,
-routing, GDS and sign-off in the four modes are open. Figures below come from commit 350c812 (runs P3 and S1) and
-from the bench and mutation runs of commit 9e5bb56, as each row names.
+The block is **not signed off**. It has been taken through global placement and scan stitching. Clock tree,
+routing, GDS and sign-off in the four modes are open. The physical figures below come from commit dfe29fa (run P4,
+whose synthesis equals P3's) and the bench and mutation figures from commit 9e5bb56, as each row names.
 
 ## Targets and results
 
@@ -19,15 +19,15 @@ from the bench and mutation runs of commit 9e5bb56, as each row names.
 | --- | --- | --- |
 | one group per cycle on the sustained workload (1000 per 1000 cycles) | 1000 | bench `+test=workload`, commit 9e5bb56 |
 | redirect to first group within 8 cycles | 6 edges | bench `+test=workload`, commit 9e5bb56 |
-| 800 MHz, setup at SS 0.63 V 100 C, 40 ps uncertainty, 5% OCV | met after placement in all four modes (worst clk path +108 ps), ideal clocks, estimate | P3 |
+| 800 MHz, setup at SS 0.63 V 100 C, 40 ps uncertainty, 5% OCV | met after placement in all four modes (worst clk path +172.8 ps), ideal clocks, estimate | P4 |
 | hold at SS and FF, 10 ps uncertainty | not run (no clock tree yet) | open |
-| port budgets (redirect, update 600 ps; decode 500 ps; refill 550/450 ps; APB 4 ns; JTAG 8 ns) | in every mode's SDC from the mean clock arrival; met after placement | P3 |
-| four modes: func, shift, capture, mbist | one SDC each; placed timing met in each | P3 |
+| port budgets (redirect, update 600 ps; decode 500 ps; refill 550/450 ps; APB 4 ns; JTAG 8 ns) | in every mode's SDC from the mean clock arrival; met after placement; early sign-off passes | P4 |
+| four modes: func, shift, capture, mbist | one SDC each; placed timing met in each | P4 |
 | about 50,000 cells | 45,155 at synthesis with `FQ_DEPTH` 16, the top of its range; planned size corrected to the measured one | P3, S1 |
-| 3:1 outline at 53% starting utilization | die 351.648 x 117.180 um (3.001:1), core 39,199 um2 at 53.0% | P3 |
+| 3:1 outline at 53% starting utilization | die 351.648 x 117.180 um (3.001:1), core 39,199 um2 at 53.0% | P4 |
 | SLVT at most 28% of cells | 10.5% at synthesis | P3 |
 | hold buffers under 10% of cell area | not run | open |
-| 16 chains within 10 flip-flops, lockups at clock changes | 16 chains of 710 or 711 scan flip-flops, 4 lockup latches | P3 |
+| 16 chains within 10 flip-flops, lockups at clock changes | 16 chains of 710 or 711 scan flip-flops, 2 lockup latches; scan shift simulation passes on every chain of the stitched netlist | P4 |
 | March C- on 14 macros, per-macro fail bit through the TAP, on the final netlist | passes on RTL, planted fault sets exactly its bit; final netlist not yet simulated | bench `+test=jtag`, `+test=fault` |
 | static IR drop within 2.4% at the workload power | not run | open |
 | bench, mutants | 12 runs pass; mutants 27 of 30 and 19 of 20 | M2 |
