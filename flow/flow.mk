@@ -96,3 +96,54 @@ check-constraints: $(FLOW_BUILD)/stitch.odb
 	    || failed="$$failed $$mode"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-constraints: failed in$$failed"; exit 1; fi
+
+# clock tree, routing, eco and final stages
+STAGE_SDC := constraints/func.sdc constraints/clocks.tcl constraints/derates.tcl constraints/ports.tcl
+CTS_INPUTS := $(FLOW_BUILD)/stitch.odb flow/cts.tcl $(STAGE_SDC)
+ROUTE_INPUTS := $(FLOW_BUILD)/cts.odb flow/route.tcl $(STAGE_SDC)
+ECO_INPUTS := $(FLOW_BUILD)/route.odb flow/eco.tcl $(STAGE_SDC)
+FINAL_INPUTS := $(FLOW_BUILD)/eco.odb flow/final.tcl $(STAGE_SETUP)
+VIEW_CORNERS := slow fast
+
+.PHONY: cts route eco final views
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
+final: $(FLOW_BUILD)/final.odb
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/views/ifu_$(corner).lib) \
+       $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/views/constraints/$(mode).sdc)
+
+$(FLOW_BUILD)/cts.sum: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(FLOW_BUILD)/route.sum: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(FLOW_BUILD)/eco.sum: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(FLOW_BUILD)/final.sum: $(FINAL_INPUTS) FORCE
+	$(call stamp,$(FINAL_INPUTS))
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.sum
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/cts.log
+
+# the global-route database is written on the way
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.sum
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route.log
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.sum
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco.log
+
+# the gds, netlists, parasitics and abstract are written with the final database
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sum
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/final.log
+
+$(FLOW_BUILD)/views/ifu_%.lib: $(FLOW_BUILD)/final.odb flow/final.tcl $(STAGE_SDC)
+	FLOW_CORNER=$* $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/view_$*.log
+
+# each mode's constraints with the files they source
+SDC_SOURCES := constraints/clocks.tcl constraints/derates.tcl constraints/ports.tcl
+$(FLOW_BUILD)/views/constraints/%.sdc: constraints/%.sdc $(SDC_SOURCES)
+	@mkdir -p $(@D)
+	cp constraints/$*.sdc $(SDC_SOURCES) $(@D)/

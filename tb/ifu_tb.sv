@@ -716,7 +716,7 @@ module ifu_tb;
       fail($sformatf("redir_ready still low after %0d cycles", limit));
   endtask
 
-  // apb helpers
+  // apb tasks
 
   task automatic apb_read(bit [11:0] addr, output bit [31:0] data);
     bit slverr;
@@ -755,7 +755,7 @@ module ifu_tb;
     apb_expect(REG_STATUS, 32'h1, 32'h0, "protocol error status");
   endtask
 
-  // jtag helpers
+  // jtag tasks
 
   task automatic jtag_read_idcode(string when);
     bit [63:0] data;
