@@ -154,7 +154,7 @@ Second review
      - Each wrapper has a bypass register that captures the write data folded with address, ``ce`` and ``we``, and
        drives the read data in test mode. Its clock gate opens on every access and always in test mode, so the
        register is clocked and timed in every mode.
-     - Capture-mode timing after placement (run P3). No ATPG or capture simulation has been run, so the fault
+     - Capture-mode timing after placement (run P4). No ATPG or capture simulation has been run, so the fault
        coverage of this logic is not measured.
    * - RV2-4
      - A one-ahead entry and a two-ahead entry of the same block shared one row, so training one evicted the other,

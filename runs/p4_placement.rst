@@ -31,8 +31,13 @@ mbist      0         0         ``u_back.u_fetch_queue.free_count[4]`` (+172.8 ps
 =========  ========  ========  ==========================================================
 
 The outline and cell count are those of P3. The chains are 710 or 711 scan flip-flops long with 2 lockup latches,
-and the project's floorplan and constraint checks pass on the stitched database. As in P3 the slack uses ideal clocks
-and placement parasitics and is an estimate.
+and the project's floorplan and constraint checks pass on the stitched database. After the stitch stage of commit
+f1b8240 gave the lockup latches' output nets their own names (a net named as its instance made the written netlist
+illegal Verilog), the scan shift simulation (``make scan-shift``) passed on the stitched netlist::
+
+    SCAN PASS all 16 chains, 903 shifts
+
+As in P3 the slack uses ideal clocks and placement parasitics and is an estimate.
 
 .. image:: p4_place.png
    :width: 100%
