@@ -33,8 +33,8 @@ step() {
 }
 
 # the bench and its mutants run beside the flow, on their own cores
-echo "=== bench: signoff lock, design, bench and mutants (in the background)"
-signoff run signoff/ifu.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_bench \
+echo "=== bench: signoff lock, design, bench, coverage and mutants (in the background)"
+signoff run signoff/ifu.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_bench \
     > "$logs/bench.log" 2>&1 &
 bench_pid=$!
 

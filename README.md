@@ -30,7 +30,7 @@ whose synthesis equals P3's) and the bench and mutation figures from commit 9e5b
 | 16 chains within 10 flip-flops, lockups at clock changes | 16 chains of 710 or 711 scan flip-flops, 2 lockup latches; scan shift simulation passes on every chain of the stitched netlist | P4 |
 | March C- on 14 macros, per-macro fail bit through the TAP, on the final netlist | passes on RTL, planted fault sets exactly its bit; final netlist not yet simulated | bench `+test=jtag`, `+test=fault` |
 | static IR drop within 2.4% at the workload power | not run | open |
-| bench, mutants | 12 runs pass; mutants 27 of 30 and 19 of 20 | M2 |
+| bench, coverage, mutants | 12 runs pass; 97.6% of lines and 94.3% of branches; mutants 27 of 30 and 19 of 20 | M2, C1 |
 
 ## What is closed and what is open
 
@@ -39,7 +39,7 @@ Closed: the specification and review table (`doc/`), protocol models of the refi
 all four modes (`constraints/`), and the flow through global placement and scan stitching (`flow/`).
 
 Open: clock tree, routing, ECO, GDS and the hand-off views; sign-off in every mode; the scan shift simulation and the
-other own checks on the final netlist; coverage; RTL freeze. The mutation survivors and other known weaknesses are in
+other own checks on the final netlist; RTL freeze. The mutation survivors and other known weaknesses are in
 `runs/m1_mutants.rst`. Every run and its record is listed in `runs/runs.rst`.
 
 ## Building
@@ -50,7 +50,7 @@ and KLayout. The protocol models also need Rumur (Debian package `rumur`).
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks: bench and mutants, four-state simulation, flow through stitching, early sign-off, floorplan and constraint checks |
+| `make ci` | the landing checks: bench, coverage and mutants, four-state simulation, flow through stitching, early sign-off, floorplan and constraint checks |
 | `make place` | synthesis, floorplan, power grid, scan-flop swap, placement, stitching and placed timing per mode |
 | `make bench` | `signoff run signoff/ifu.toml --only lock,design,bench` |
 | `make model` | the two Murphi models, outside CI |
