@@ -4,10 +4,15 @@ design = "design.json"
 # in scan shift the tester drives clk and pclk in phase; every other mode bounds them as asynchronous
 related_clocks = [["clk", "pclk"]]
 
+# a placed database can be judged early with -D stage=stitch
+[vars]
+flow = "build/flow"
+stage = "final"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/final.gds"
 
 # modes, the main one first
 [[mode]]
@@ -45,3 +50,69 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched in placement order after global placement, and test_mode and scan_en are held low in functional operation"
+
+# lockup latches on the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each lockup latch holds a chain's bit for half a cycle where the chain passes between clk and pclk flops"
+
+# test modes first
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets steady through shift and capture"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.hold_index", "u_apb.hold_wdata", "u_apb.hold_write"]
+modes = ["capture"]
+reason = "in capture the held request fields are scan data launched by the tester, and no handshake runs"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.sync_stage1", "u_core_reset.sync_stage2"]
+reason = "the core reset is asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.sync_stage1", "u_apb_reset.sync_stage2"]
+reason = "the apb reset is asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.sync_stage2"]
+reason = "the synchronised core reset reaches the apb side only through the core-in-reset flag's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.ir", "u_tap.jtag_tdo", "u_tap.jtag_tdo_en", "u_tap.mbist_start", "u_tap.state"]
+reason = "IEEE 1149.1 clears the controller, instruction register and MBIST control with trst_n directly, also with tck stopped, and TMS is held high while trst_n is released"
+
+# handshakes and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_apb.u_core_regs.ack", "u_mbist.mbist_done", "u_mbist.mbist_running", "u_tap.mbist_start"]
+reason = "apb request and acknowledge, MBIST start level and MBIST done and running, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_index", "u_apb.hold_wdata", "u_apb.hold_write"]
+reason = "the request fields are held while the request is up and are used only after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_core_regs.rdata"]
+to = ["u_apb.apb_prdata"]
+reason = "read data is held while the acknowledge is up and is taken only after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.mbist_fail_hold"]
+to = ["u_tap.dr_shift"]
+reason = "the fail bits are held stable while done is set and are captured only when the synchronised done is 1"
