@@ -39,5 +39,12 @@ illegal Verilog), the scan shift simulation (``make scan-shift``) passed on the 
 
 As in P3 the slack uses ideal clocks and placement parasitics and is an estimate.
 
+With the crossing schemes listed in the sign-off configuration, ``crossings`` and ``structure`` were run on the
+stitched database (``-D flow=build/lead_flow -D stage=stitch``) and passed::
+
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  crossings    18 of 18 items passed, 108 s
+            note: listed with a reason, and not verified: other/rst_n, other/u_apb.hold_index, other/trst_n
+
 .. image:: p4_place.png
    :width: 100%
