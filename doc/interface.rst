@@ -10,7 +10,9 @@ unit's side, and every output is driven from a flip-flop, with these exceptions:
 - ``dec_ready`` drives the decode output register, the queue's read pointer and the bypass select directly.
 - ``dec_valid`` is the output register's valid, gated by the redirect port register and by the delivery block.
 - ``jtag_tdo`` and ``jtag_tdo_en`` come from registers on the falling edge of ``tck``.
-- ``scan_out`` is constant until the chains are stitched, and is then driven by the last flip-flop of each chain.
+- ``dec_count``, ``dec_split`` and ``dec_taken`` are the output register's fields gated by ``dec_valid``.
+- ``scan_out`` is constant until the chains are stitched. It is then the last flip-flop of each chain gated by
+  ``scan_en``, so it stays low outside scan shift.
 
 Ports
 =====
