@@ -492,13 +492,13 @@ Test
      - in
      - ``clk``
      - 4 ns in shift
-     - Chain inputs, one per chain.
+     - Chain inputs, one per chain. Ignored, and held low by the constraints, outside shift.
    * - ``scan_out[15:0]``
      - 16
      - out
      - ``clk``
      - 4 ns in shift
-     - Chain outputs, one per chain.
+     - Chain outputs, one per chain, gated by ``scan_en`` and so low outside shift.
 
 Handshakes
 ==========
