@@ -46,5 +46,11 @@ stitched database (``-D flow=build/lead_flow -D stage=stitch``) and passed::
     PASS  crossings    18 of 18 items passed, 108 s
             note: listed with a reason, and not verified: other/rst_n, other/u_apb.hold_index, other/trst_n
 
+Equivalence of the stitched netlist with the synthesized one, and with the RTL, passed the same way, compared in
+functional mode (``scan_en`` and ``test_mode`` at 0, ``scan_out`` not compared)::
+
+    PASS  equiv        6 of 6 items passed, 105 s
+    PASS  rtl          6 of 6 items passed, 178 s
+
 .. image:: p4_place.png
    :width: 100%
