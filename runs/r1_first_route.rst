@@ -59,3 +59,32 @@ almost all of it horizontal::
 The overflow lies over the centre column (x 150 to 200 um) at every height. The macro columns block M1 to M4, so
 wires that cross them along the strip have M6 alone, while M5 and M7 carry little. The adjustment, which keeps
 tracks free for pin access, is now applied to M2 and M3 only, with 0.05 on M4 to M7.
+
+The second global route with that change spent 33 minutes in its overflow passes and then started them again. It
+drops the tree's double-spacing rule from one clock net at a time and repeats every pass after each::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clock_root11733_regs
+    [INFO GRT-0102] Start extra iteration 1/20
+
+It was stopped. The rule is now taken off every clock net before global routing, and the overflow passes are limited
+to five. That route took 5 minutes 23 seconds and left an overflow of 10,972::
+
+    M2              688961        269638           39.14%             6 /  0 / 2013
+    M4              887108        308290           34.75%             5 /  0 / 2746
+    M6              871306        445640           51.15%             6 /  0 / 6181
+    Total          5297679       1640508           30.97%            19 /  6 / 10972
+
+All of the remaining overflow is in the two 25 um columns from x 150 to 200 um, the centre macro column and the
+merger below it, from the south edge to the top. Elsewhere the strip is clear. The cause is the floorplan, not a
+setting. Every horizontal wire between the two halves of the strip crosses the centre column, where the tag and
+target-table macros leave M6 alone above them and an 11.6 um channel below, while the pair predictor, tag compare,
+merger and predecode are placed in the same columns.
+
+============================  ===========  ===========  ===========
+global route                  first        second       third
+============================  ===========  ===========  ===========
+adjustment M2, M3 / M4 to M7  0.25 / 0.25  0.25 / 0.05  0.25 / 0.05
+clock double spacing          kept         dropped      removed
+overflow passes               2            stopped      5
+total overflow                57,852       n/a          10,972
+============================  ===========  ===========  ===========

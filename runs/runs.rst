@@ -17,6 +17,8 @@ M2     9e5bb56  mutation check                bench           n/a       n/a     
 C1     45947bb  coverage of the twelve runs   bench           n/a       n/a       n/a     n/a       n/a    n/a
 P3     350c812  full RTL, clean build         stitching       0         0         n/a     n/a       n/a    7,702
 P4     dfe29fa  scan ports held at speed      stitching       0         0         n/a     n/a       n/a    7,702
+G1     a312bd2  gate simulation of P4         stitching       n/a       n/a       n/a     n/a       n/a    n/a
+G2     GTWOCOM  gate sim., L2 model fixed     stitching       n/a       n/a       n/a     n/a       n/a    n/a
 =====  =======  ============================  ==============  ========  ========  ======  ========  =====  ===========
 
 Records:
@@ -27,5 +29,6 @@ Records:
 - C1: 97.6% of lines and 94.3% of branches, against 90% each; no record, since it decided nothing
 - P3: ``p3_placement.rst``
 - P4: ``p4_placement.rst``
+- G1 and G2: ``g1_gatesim.rst``
 
 No run has reached the clock tree, so hold, global-route overflow and DRC have not been measured yet.

@@ -46,6 +46,14 @@ module ifu_l2_model (
   bit     stray_pending = 1'b0;
   bit     stray_id = 1'b0;
 
+  // the channel is judged only once its reset has been seen, because a netlist starts from any state
+  bit     reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!refill_rst_n)
+      reset_seen <= 1'b1;
+  end
+
   initial begin
     req_credit = 1'b0;
     rsp_valid = 1'b0;
@@ -81,7 +89,7 @@ module ifu_l2_model (
   // requests and their checks
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (refill_rst_n && req_valid) begin
+    if (reset_seen && refill_rst_n && req_valid) begin
       automatic beat_t first_beat;
       automatic beat_t second_beat;
       automatic int latency = 0;
