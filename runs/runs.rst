@@ -18,7 +18,7 @@ C1     45947bb  coverage of the twelve runs   bench           n/a       n/a     
 P3     350c812  full RTL, clean build         stitching       0         0         n/a     n/a       n/a    7,702
 P4     dfe29fa  scan ports held at speed      stitching       0         0         n/a     n/a       n/a    7,702
 G1     a312bd2  gate simulation of P4         stitching       n/a       n/a       n/a     n/a       n/a    n/a
-G2     GTWOCOM  gate sim., L2 model fixed     stitching       n/a       n/a       n/a     n/a       n/a    n/a
+G2     ab348d8  gate sim., L2 model fixed     stitching       n/a       n/a       n/a     n/a       n/a    n/a
 =====  =======  ============================  ==============  ========  ========  ======  ========  =====  ===========
 
 Records:
