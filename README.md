@@ -28,9 +28,10 @@ whose synthesis equals P3's) and the bench and mutation figures from commit 9e5b
 | SLVT at most 28% of cells | 10.5% at synthesis | P3 |
 | hold buffers under 10% of cell area | not run | open |
 | 16 chains within 10 flip-flops, lockups at clock changes | 16 chains of 710 or 711 scan flip-flops, 2 lockup latches; scan shift simulation passes on every chain of the stitched netlist | P4 |
-| March C- on 14 macros, per-macro fail bit through the TAP, on the final netlist | passes on RTL, planted fault sets exactly its bit; final netlist not yet simulated | bench `+test=jtag`, `+test=fault` |
+| March C- on 14 macros, per-macro fail bit through the TAP, on the final netlist | passes on RTL and in gate simulation of the synthesized and the placed, stitched netlist (four starts each); a planted fault sets exactly its bit; the routed netlist is not yet simulated | bench `+test=jtag`, `+test=fault`, G2 |
 | static IR drop within 2.4% at the workload power | not run | open |
 | every crossing and asynchronous input with a listed scheme; no unlisted latch | crossings and structure pass on the stitched database | P4 |
+| netlist equal to the synthesized one and to the RTL | equiv and rtl pass on the stitched netlist, in functional mode | P4 |
 | bench, coverage, mutants | 12 runs pass; 97.6% of lines and 94.3% of branches; mutants 27 of 30 and 19 of 20 | M2, C1 |
 
 ## What is closed and what is open
