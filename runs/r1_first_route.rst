@@ -1,10 +1,10 @@
 R1: first clock tree and route
 ==============================
 
-Run R1 took the stitched database of run P3 (commit 350c812) through the clock tree, global and detailed routing,
-the routed ECO and the final stage (``make cts route eco final views``) on 8 threads. The stages are
-``flow/cts.tcl``, ``flow/route.tcl``, ``flow/eco.tcl`` and ``flow/final.tcl``. Every stage reads the slow (SS)
-and fast (FF) libraries as two corners, with the one typical view of each fakeram at both.
+Run R1 took the stitched database of run P3 (commit 350c812) into the clock tree and routing stages
+(``make cts route``, ``flow/cts.tcl`` and ``flow/route.tcl``) on 8 threads. It reached the first pass of detailed
+routing and was stopped there, so the ECO and final stages did not run. Every stage reads the slow (SS) and fast
+(FF) libraries as two corners, with the one typical view of each fakeram at both.
 
 Clock tree
 ----------
@@ -27,7 +27,7 @@ A fresh session that read the same SDC once, or twice, reported -82.9 ps on that
 built against the three bare clocks, and the SDC, with its port budgets, is read once the tree exists.
 
 The first tree used the library's ICGx1 at every gate. The gate's slow edge at the top of each 382-register subtree
-set the insertion delay at 470 to 530 ps at the slow corner, and hold repair then stopped at its buffer cap::
+set the insertion delay at up to 527 ps at the slow corner, and hold repair then stopped at its buffer cap::
 
     [INFO RSZ-0046] Found 9991 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 10762 hold buffers.
@@ -39,7 +39,8 @@ cell area, against the limit of 10%) and left the refill data registers short::
 
     u_front.u_fill.rsp_data_q[33]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  341.40  290.18  -51.23 (VIOLATED)
 
-The cause is the spread of the tree (registers from about 380 to 515 ps) under the 5% derates, which charge about a
+The cause is the spread of the tree (about 380 to 444 ps at the registers and up to 516 ps at the macro clock
+pins) under the 5% derates, which charge about a
 tenth of the unshared insertion delay to every hold path. Input ports count from the register nearest the mean
 arrival, so a port register at the late end of the spread misses hold by that distance, and scan links between
 leaves that part near the root miss by the derate. A tree with less spread is the fix, and it was not reached in
@@ -80,11 +81,82 @@ setting. Every horizontal wire between the two halves of the strip crosses the c
 target-table macros leave M6 alone above them and an 11.6 um channel below, while the pair predictor, tag compare,
 merger and predecode are placed in the same columns.
 
-============================  ===========  ===========  ===========
-global route                  first        second       third
-============================  ===========  ===========  ===========
-adjustment M2, M3 / M4 to M7  0.25 / 0.25  0.25 / 0.05  0.25 / 0.05
-clock double spacing          kept         dropped      removed
-overflow passes               2            stopped      5
-total overflow                57,852       n/a          10,972
-============================  ===========  ===========  ===========
+============================  ============  ============  ============
+global route                  first         second        third
+============================  ============  ============  ============
+adjustment M2, M3 / M4 to M7  0.25 / 0.25   0.25 / 0.05   0.25 / 0.05
+clock double spacing          net by net    net by net    none
+overflow passes               2             stopped       5
+total overflow                57,852        n/a           10,972
+============================  ============  ============  ============
+
+Timing
+------
+
+Slack after the tree uses placement parasitics with the clock wires on M5, and after global routing the
+global-route estimate. Both corners are read in one session, with 40 ps setup and 10 ps hold uncertainty, 5% derates and 10% on
+the macros. Total negative slack is over both corners.
+
+================  ===============  ===============  ===============  ===============  =============
+stage             setup slow (ps)  setup fast (ps)  hold slow (ps)   hold fast (ps)   setup TNS (ps)
+================  ===============  ===============  ===============  ===============  =============
+tree, repaired    +24.9            +286.9           -29.4            -51.2            0
+global route      -151.6           +198.8           -70.4            -69.3            -9,621
+================  ===============  ===============  ===============  ===============  =============
+
+After global routing the worst setup paths run from the data macros through the read crossbar
+(``u_front.u_crossbar.rd_a_data[67]``) and into the macro bypass registers, the wires that the centre column
+detours. The worst hold paths are scan links into the fetch queue's read pointer and the fill unit, which moved once
+the clock nets lost their estimate on M5.
+
+The tree's insertion delay at the slow corner runs from about 380 ps to 444 ps at the registers and 516 ps at the
+latest macro clock pin. ``report_clock_skew`` gives 286 ps of setup skew for ``clk``, but that figure is measured to
+the clock-gate pins, which sit about 250 ps ahead of their registers by design.
+
+Detailed route
+--------------
+
+Detailed routing started from the third global route. Its first pass took 38 minutes and left 39,635 violations,
+spread over every layer from M2 to M7::
+
+    [INFO DRT-0199]   Number of violations = 39635.
+    Short                0      1   3965    175   1058     27   2385     92    715    122   2389     19     68
+    eolKeepOut           0      0   6354      0   1476      0   2878      0    863      0    741      0     78
+    [INFO DRT-0267] cpu time = 04:48:41, elapsed time = 00:38:31, memory = 25728.73 (MB), peak = 26924.09 (MB)
+
+At that rate the router could not have converged within the time left for the run, and it was stopped at the start
+of its second pass. No routed database was written.
+
+Results
+-------
+
+=====================================  ======================================================
+item                                   R1
+=====================================  ======================================================
+clock tree stage                       6 min 40 s
+global route stage                     6 min 53 s (global route alone 5 min 23 s)
+detailed route                         stopped after the first pass (38 min 31 s)
+cells after the tree                   61,612 (9,134 um2), 60% of the core with the macros
+hold buffers after the tree            13,797 (1,006 um2, 11.0% of the cell area, limit 10%)
+SLVT share after the tree              4.1% of cells (limit 28%)
+global-route overflow                  10,972, all in the centre column
+detailed-route violations              39,635 after the first pass
+antenna violations                     0 at global route (the technology LEF has no rules)
+=====================================  ======================================================
+
+Open problems
+-------------
+
+The run leaves three problems, in the order in which they block the next one.
+
+1. The centre column overflows. Every wire between the two halves of the strip crosses it, and the macros there
+   leave one horizontal layer above them. The floorplan must give the crossing more room, for example by widening
+   the channel between the two centre macro columns, or by moving part of the centre logic out from under it.
+2. The tree spreads by about 65 ps over the registers and 135 ps to the macro clock pins at the slow corner, so hold
+   repair needs more buffers than the 10% limit allows and still leaves the refill data registers 51 ps short at the
+   fast corner.
+3. Setup at global route is 152 ps short on the crossbar paths that detour round the centre column. It is expected
+   to recover once the overflow is gone.
+
+The ECO stage (``flow/eco.tcl``) and the final stage (``flow/final.tcl``, fill, GDS, netlists, parasitics, abstract
+and timing views) have not run on a routed database. No GDS was streamed, and no sign-off check was run.

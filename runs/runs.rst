@@ -5,21 +5,22 @@ Every run that decided something, failed ones included. Slack is in ps at the sl
 unless the record says otherwise. Placement slack uses ideal clocks and placement parasitics, so it is an estimate.
 Area is standard-cell area without the 14,085 um2 of macros.
 
-=====  =======  ============================  ==============  ========  ========  ======  ========  =====  ===========
-run    commit   what                          stage reached   WNS       TNS       hold    overflow  DRC    area (um2)
-=====  =======  ============================  ==============  ========  ========  ======  ========  =====  ===========
-P1     d973638  trial, stand-in fill unit     placement       -108.2    -783.0    n/a     n/a       n/a    6,639
-S1a    6c175e9  synthesis at FQ_DEPTH 8       synthesis       n/a       n/a       n/a     n/a       n/a    5,177
-S1b    6c175e9  synthesis at FQ_DEPTH 16      synthesis       n/a       n/a       n/a     n/a       n/a    6,398
-M1     6c175e9  mutation check                bench           n/a       n/a       n/a     n/a       n/a    n/a
-P2     cfb88e7  full RTL, FQ_DEPTH 16         placement       0         0         n/a     n/a       n/a    7,715
-M2     9e5bb56  mutation check                bench           n/a       n/a       n/a     n/a       n/a    n/a
-C1     45947bb  coverage of the twelve runs   bench           n/a       n/a       n/a     n/a       n/a    n/a
-P3     350c812  full RTL, clean build         stitching       0         0         n/a     n/a       n/a    7,702
-P4     dfe29fa  scan ports held at speed      stitching       0         0         n/a     n/a       n/a    7,702
-G1     a312bd2  gate simulation of P4         stitching       n/a       n/a       n/a     n/a       n/a    n/a
-G2     ab348d8  gate sim., L2 model fixed     stitching       n/a       n/a       n/a     n/a       n/a    n/a
-=====  =======  ============================  ==============  ========  ========  ======  ========  =====  ===========
+=====  =======  ===========================  ==============  ======  ======  =====  ========  ======  ==========
+run    commit   what                         stage reached   WNS     TNS     hold   overflow  DRC     area (um2)
+=====  =======  ===========================  ==============  ======  ======  =====  ========  ======  ==========
+P1     d973638  trial, stand-in fill unit    placement       -108.2  -783.0  n/a    n/a       n/a     6,639
+S1a    6c175e9  synthesis at FQ_DEPTH 8      synthesis       n/a     n/a     n/a    n/a       n/a     5,177
+S1b    6c175e9  synthesis at FQ_DEPTH 16     synthesis       n/a     n/a     n/a    n/a       n/a     6,398
+M1     6c175e9  mutation check               bench           n/a     n/a     n/a    n/a       n/a     n/a
+P2     cfb88e7  full RTL, FQ_DEPTH 16        placement       0       0       n/a    n/a       n/a     7,715
+M2     9e5bb56  mutation check               bench           n/a     n/a     n/a    n/a       n/a     n/a
+C1     45947bb  coverage of the twelve runs  bench           n/a     n/a     n/a    n/a       n/a     n/a
+P3     350c812  full RTL, clean build        stitching       0       0       n/a    n/a       n/a     7,702
+P4     dfe29fa  scan ports held at speed     stitching       0       0       n/a    n/a       n/a     7,702
+G1     a312bd2  gate simulation of P4        stitching       n/a     n/a     n/a    n/a       n/a     n/a
+G2     ab348d8  gate sim., L2 model fixed    stitching       n/a     n/a     n/a    n/a       n/a     n/a
+R1     RONECOM  tree and route of P3         detailed route  -151.6  -9,621  -70.4  10,972    39,635  9,134
+=====  =======  ===========================  ==============  ======  ======  =====  ========  ======  ==========
 
 Records:
 
@@ -30,5 +31,6 @@ Records:
 - P3: ``p3_placement.rst``
 - P4: ``p4_placement.rst``
 - G1 and G2: ``g1_gatesim.rst``
+- R1: ``r1_first_route.rst`` (slack, hold and overflow at global route; DRC after the first detailed-route pass, which was stopped)
 
-No run has reached the clock tree, so hold, global-route overflow and DRC have not been measured yet.
+No run has yet reached a routed database, so no extracted timing, DRC-clean layout or GDS exists.

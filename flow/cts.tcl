@@ -1,0 +1,175 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FLOW_BUILD)
+set_thread_count $::env(FLOW_THREADS)
+source $platform/liberty_suppressions.tcl
+
+# slow and fast corners
+# the fakeram views are typical only, so one file serves both corners
+define_corners slow fast
+set lib_dir $platform/lib/NLDM
+foreach {corner process} {slow SS fast FF} {
+  foreach flavour {LVT RVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${flavour}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${process}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${flavour}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
+  }
+  foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+read_db $build/stitch.odb
+source $platform/setRC.tcl
+
+# clocks for the tree builder
+# the port budgets are set once the tree is built, from its mean arrival
+create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+create_clock -name tck -period 20000 [get_ports tck]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $build/reports
+
+# clock wires
+# the tree runs on M5 and above, whose resistance is well under half of the platform's clock estimate
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_wire_rc -clock -layer M5
+
+# macro clock pins off the tree
+# the tree builder gives the macros a tree of their own that arrives well before the registers, so their pins are
+# taken off here and joined to the register tree's leaves afterwards
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend macro_pins $pin
+  $pin disconnect
+}
+
+# root buffer at the centre of the strip
+# the clk pin sits on the north edge above the centre, so one short stub feeds a root that is equally far from both
+# ends of the strip
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set clock_net [[$block findBTerm clk] getNet]
+insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [$clock_net getName] -location [list $centre_x $centre_y] \
+  -buffer_name clock_root -net_name clock_root
+set root [[lindex [$clock_net getITerms] 0] getInst]
+$root setPlacementStatus FIRM
+puts "cts: root [$root getName] at [$root getLocation]"
+
+# clock gates
+# the gates drive whole fetch-queue entries, and the x1 gate from the library adds a slow edge at the top of each gated
+# subtree, so every gate is swapped for its x4 twin before the tree is built
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# tree
+# every clock gate and its registers get a tree of their own, and the builder balances them by the subtree's delay
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+set tree_buffer BUFx12f_ASAP7_75t_L
+clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -repair_clock_nets
+
+# macro clock pins on the register tree
+# each macro joins the leaf net whose buffer is nearest its clock pin and drives ungated registers
+set leaves {}
+set queue [list [$clock_net getName]]
+while {[llength $queue]} {
+  set queue [lassign $queue name]
+  set net [$block findNet $name]
+  set driver "NULL"
+  set registers 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    if {[string match BUF* [$master getName]]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend queue [$output getName]
+      }
+    } elseif {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
+      incr registers
+    }
+  }
+  if {$registers && $driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+    lappend leaves [list $net $x $y]
+  }
+}
+foreach pin $macro_pins {
+  set box [$pin getBBox]
+  set best ""
+  set distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set length [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$length < $distance} {
+      set distance $length
+      set best $net
+    }
+  }
+  $pin connect $best
+  puts [format "cts: %s clk on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
+    [expr {$distance / double($dbu)}]]
+}
+
+estimate_parasitics -placement
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "cts: before repair"
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# setup and hold repair at both corners
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -setup -setup_margin 20 -repair_tns 100
+
+# hold repair stops with RSZ-0060 once it reaches its buffer cap, so the error is caught and the stage keeps what it
+# inserted, for the routed ECO to finish
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 30} message]} {
+  puts "cts: hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set report $build/reports/cts.txt
+puts "cts: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew > $report
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 5 >> $report
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 5 >> $report
+}
+report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 1 >> $report
+report_design_area >> $report
+
+write_db $build/cts.odb

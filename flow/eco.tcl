@@ -1,0 +1,163 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FLOW_BUILD)
+set_thread_count $::env(FLOW_THREADS)
+source $platform/liberty_suppressions.tcl
+
+# slow and fast corners
+# the fakeram views are typical only, so one file serves both corners
+define_corners slow fast
+set lib_dir $platform/lib/NLDM
+foreach {corner process} {slow SS fast FF} {
+  foreach flavour {LVT RVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${flavour}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${process}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${flavour}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
+  }
+  foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M5-M7
+file mkdir $build/reports
+
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+
+# extracted parasitics
+# the platform has one set of extraction rules, so both corners read the same file
+define_process_corner -ext_model_index 0 rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco_before.spef
+}
+
+set report $build/reports/eco.txt
+puts "eco: routed database, extracted"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 5 >> $report
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 5 >> $report
+}
+
+# net signatures
+# a net whose pins change or move loses its wires below, and only those nets are routed again
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[$iterm getInst] getOrient]"
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_signature $net]
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# timing repair
+# unchanged cells are locked while the placer legalises, so only new and resized cells move
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 30} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "eco: $changed nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+
+# routing of the changed nets, then any net that still carries a marker
+# a net named by a marker loses its wires and is routed again, up to three rounds
+set drc_report $build/reports/eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+for {set round 1} {$round <= 3} {incr round} {
+  if {![file exists $drc_report]} break
+  set marked {}
+  set file [open $drc_report]
+  foreach line [split [read $file] \n] {
+    if {![string match *srcs:* $line]} continue
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set marked $name 1
+    }
+  }
+  close $file
+  if {![dict size $marked]} break
+  puts "eco: round $round, [dict size $marked] nets with markers"
+  foreach name [dict keys $marked] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $drc_report -verbose 1
+}
+check_antennas -report_file $build/reports/eco_antennas.txt
+write_db $build/eco.odb
+
+# result on fresh extraction
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco.spef
+}
+puts "eco: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts $report "after repair"
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns >> $report
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 5 >> $report
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 5 >> $report
+}
+report_clock_skew >> $report
+report_design_area >> $report

@@ -1,0 +1,82 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FLOW_BUILD)
+set_thread_count $::env(FLOW_THREADS)
+source $platform/liberty_suppressions.tcl
+
+# slow and fast corners
+# the fakeram views are typical only, so one file serves both corners
+define_corners slow fast
+set lib_dir $platform/lib/NLDM
+foreach {corner process} {slow SS fast FF} {
+  foreach flavour {LVT RVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${flavour}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${process}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${flavour}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
+  }
+  foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_propagated_clock [all_clocks]
+file mkdir $build/reports
+
+# layers
+# M1 carries the cell pins and rails, so signal wires start on M2, and the tree stays on M5 and above
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# capacity
+# the macro columns block M1 to M4, so wires along the strip crowd the horizontal M4 and M6 tracks over the centre
+# column while M5 and M7 stay nearly idle. The derating that keeps room for pin access is therefore kept to M2 and M3.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.05
+
+# clock wire rules
+# the tree's nets carry double spacing, which the centre column cannot spare, and global route would otherwise drop
+# the rule one net at a time and repeat all its overflow passes after each
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# global route
+pin_access
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
+write_guides $build/route.guide
+write_db $build/grt.odb
+
+estimate_parasitics -global_routing
+set report $build/reports/grt.txt
+puts "route: global route"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 5 >> $report
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 5 >> $report
+}
+report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 1 >> $report
+report_design_area >> $report
+
+# antennas
+# the asap7 technology LEF states no antenna rules, so this check is expected to find nothing
+check_antennas -report_file $build/reports/grt_antennas.txt
+
+# detailed route
+detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
+  -drc_report_iter_step 10 -verbose 1
+check_antennas -report_file $build/reports/route_antennas.txt
+report_design_area
+
+write_db $build/route.odb
