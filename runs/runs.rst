@@ -19,7 +19,7 @@ P3     350c812  full RTL, clean build        stitching       0       0       n/a
 P4     dfe29fa  scan ports held at speed     stitching       0       0       n/a    n/a       n/a     7,702
 G1     a312bd2  gate simulation of P4        stitching       n/a     n/a     n/a    n/a       n/a     n/a
 G2     ab348d8  gate sim., L2 model fixed    stitching       n/a     n/a     n/a    n/a       n/a     n/a
-R1     RONECOM  tree and route of P3         detailed route  -151.6  -9,621  -70.4  10,972    39,635  9,134
+R1     9758e6c  tree and route of P3         detailed route  -151.6  -9,621  -70.4  10,972    39,635  9,134
 =====  =======  ===========================  ==============  ======  ======  =====  ========  ======  ==========
 
 Records:
