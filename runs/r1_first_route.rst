@@ -4,7 +4,9 @@ R1: first clock tree and route
 Run R1 took the stitched database of run P3 (commit 350c812) into the clock tree and routing stages
 (``make cts route``, ``flow/cts.tcl`` and ``flow/route.tcl``) on 8 threads. It reached the first pass of detailed
 routing and was stopped there, so the ECO and final stages did not run. Every stage reads the slow (SS) and fast
-(FF) libraries as two corners, with the one typical view of each fakeram at both.
+(FF) libraries as two corners, with the one typical view of each fakeram at both. The stage scripts were committed
+after the run, when ``flow/cts.tcl`` lost an obsolete ``-balance_levels`` flag and both scripts gained comments, so
+``make`` repeats both stages.
 
 Clock tree
 ----------
