@@ -8,7 +8,8 @@ eight 32-bit instructions in every 1.25 ns cycle. Each cycle it reads a predicte
 live instructions of both blocks are packed into one eight-slot group, predecoded and queued for decode. A target
 table predicts each pair from the pair two before it, so the prediction loop is two cycles long.
 
-The unit is one flat level in ASAP7 with the top module ``ifu``, 14 SRAM macros and about 50,000 cells. It sits in a
+The unit is one flat level in ASAP7 with the top module ``ifu``, 14 SRAM macros and about 45,000 cells at synthesis
+(planned at 50,000, corrected to the measured size as the Size section states). It sits in a
 strip between the branch predictor to the north and decode to the south. The ports, registers and the outcome of
 requests that meet on one resource are specified in the Interface document.
 
@@ -248,7 +249,7 @@ rate.
 Fetch queue depth
 -----------------
 
-The fetch queue has ``FQ_DEPTH`` entries, a parameter from 8 to 16 with 12 as default. Each entry has its own clock
+The fetch queue has ``FQ_DEPTH`` entries, a parameter from 8 to 16, set to 16. Each entry has its own clock
 gate. The front issues a pair only while ``fq_free_count >= front_inflight + 3``. The free count is registered in
 the back and treats the queue and the back's merge and group registers as used. The in-flight count holds the pairs
 issued but not yet handed to the back. The three extra entries cover the pair being issued and the groups that move
@@ -568,10 +569,12 @@ Size
    * - Total
      - about 44,000
 
-A fetch-queue entry is about 570 cells and 165 µm², so ``FQ_DEPTH`` moves the total by about 8 x 570 = 4,600 cells
-across its range. Even 16 entries give only about 46,300 cells by this estimate, short of the planned 50,000. The
-count is taken at the first synthesis and ``FQ_DEPTH`` is set within its range to come nearest 50,000. If the count
-is still off, the planned size is corrected to the measured one, and no logic is added to reach a size.
+The plan estimated a fetch-queue entry at about 570 cells and 165 µm². The first synthesis (runs S1a and S1b) gave
+39,854 cells at a depth of 8 and 45,633 at 16, so an entry costs 722 cells and 153 µm². Even the deepest queue stays
+below the planned 50,000, so ``FQ_DEPTH`` is set to 16, the planned size is corrected to the measured one, and no
+logic is added to reach a size. At that depth the synthesized cell area is 6,700 µm², which with the 14,085 µm² of
+macros sets the outline: 20,785 / 0.53 = 39,216 µm² of core, built as 347.328 x 112.860 µm inside a die of
+351.648 x 117.180 µm (run P4).
 
 Verification
 ============
