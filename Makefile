@@ -55,3 +55,7 @@ hold-buffers: $(FLOW_BUILD)/cts.odb
 
 clock-tree: $(FLOW_BUILD)/cts.odb
 	CHECK_DB=$< $(OPENROAD) scripts/clock_tree.tcl
+
+# the whole sign-off, from a clean checkout to GDS; hours, so outside ci
+signoff: $(FLOW_BUILD)/final.odb views
+	signoff run $(SIGNOFF_CONFIG) -j 8

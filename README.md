@@ -59,6 +59,9 @@ and KLayout. The protocol models also need Rumur (Debian package `rumur`).
 | `make bench` | `signoff run signoff/ifu.toml --only lock,design,bench` |
 | `make model` | the two Murphi models, outside CI |
 | `make picture` | the placed layout as a PNG |
+| `make cts route eco final views` | clock tree, routing, ECO, final database with GDS, netlists and views (not yet run to the end) |
+| `make scan-shift vt-share utilization hold-buffers clock-tree` | the project's own checks on the stitched or clock-tree database |
+| `make signoff` | everything to GDS, then `signoff run signoff/ifu.toml` |
 
 The test command is `make ci`. `build/` holds every result and is never committed; `make` rebuilds it from the
 committed files.
