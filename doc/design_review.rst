@@ -151,8 +151,8 @@ Second review
      - The macros are black boxes to scan and read X in simulation, so capture cannot observe the address, steering
        and write logic before them, and the flip-flops after them capture X.
      - medium
-     - Each wrapper has a bypass register that captures the write data folded with address, ``ce`` and ``we``, and
-       drives the read data in test mode. Its clock gate opens on every access and always in test mode, so the
+     - Each wrapper has a bypass register that captures the macro's own write data folded with its address, ``ce``
+       and ``we``, all taken after the MBIST select, and drives the read data in test mode. Its clock gate opens on every access and always in test mode, so the
        register is clocked and timed in every mode.
      - Capture-mode timing after placement (run P4). No ATPG or capture simulation has been run, so the fault
        coverage of this logic is not measured.

@@ -60,7 +60,9 @@ module ifu_target_ram (
   assign mbist_fail = fail;
 
   // test bypass
-  assign control = {addr, ce, we};
+  // the register folds the macro's own inputs, after the MBIST select, so that the macro and the register load one
+  // write bus and the placer has no second copy of it to run along the strip
+  assign control = {macro_addr, macro_ce, macro_we};
 
   always_comb begin
     for (int i = 0; i < DataWidth; i++) begin
@@ -78,7 +80,7 @@ module ifu_target_ram (
   );
 
   always_ff @(posedge bypass_clk) begin
-    bypass <= wdata ^ control_fold;
+    bypass <= macro_wdata ^ control_fold;
   end
 
   assign rdata = test_mode ? bypass : macro_rdata;
