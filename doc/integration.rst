@@ -3,9 +3,9 @@ Cheyenne-IFU integration
 =========================
 
 Cheyenne-IFU is placed once per core, in the strip between the branch predictor to the north and decode to the
-south. Its outline is a 3:1 rectangle, about 350 µm by 117 µm, fixed at RTL freeze. Redirect and update pins are on
-the north edge above the centre, decode pins on the south edge, refill on the west end, and APB, JTAG and scan on
-the east end. Signals use M1 to M7, and M8 and M9 carry the unit's power mesh. The ports, register map and TAP are
+south. Its outline is a 3:1 rectangle of 351.648 by 117.180 µm, fixed at RTL freeze. Redirect and update pins are
+on the north edge above the centre, decode pins on the south edge between x 274 and 347 µm below the fetch queue,
+refill on the west end, and APB, JTAG and scan on the east end. Signals use M1 to M7, and M8 and M9 carry the unit's power mesh. The ports, register map and TAP are
 specified in the Interface document.
 
 Clocks

@@ -322,8 +322,15 @@ synchronizers (``sync_stage1``) and the TAP's own registers. They are stitched i
 their lengths are within ten flip-flops of each other, and a lockup latch is placed wherever a chain passes between
 ``clk`` and ``pclk``. ``test_mode`` bypasses the reset synchronizers and forces every clock gate open.
 
+Once the clock tree is built, each run of flip-flops between lockups is put in clock-leaf order. The flip-flops of
+one leaf net stay together, in the order of the placement walk, and the leaves follow one another in the order in
+which the walk first reaches them. A link within a leaf shares the whole tree, so its hold check carries no derate on
+unshared clock. Each chain keeps its flip-flops, lockups and ends. The chain file written with the tree
+(``chains_tree.txt``) is the one handed off.
+
 The macros are black boxes to scan. Each wrapper therefore has a bypass register of the data width that captures the
-write data XORed with a fold of the address, ``ce`` and ``we``. In test mode the wrapper's read data comes from this
+macro's write data XORed with a fold of its address, ``ce`` and ``we``, all taken after the MBIST select, so the
+register and the macro load the same nets. In test mode the wrapper's read data comes from this
 register, so capture observes the macro's inputs and controls the logic after its outputs. Its clock gate opens on
 every macro access and always in test mode. A gate held shut in functional use would leave the register unclocked,
 and so untimed, in the functional modes.
@@ -445,10 +452,11 @@ The centre column is 45 µm wide and holds two facing columns, each of one targe
 42 + 2 x 21.6 = 85.2 µm high. The pair predictor and the tag compare sit in its channel, so the steering path from
 the tag compare to the address pins of the farthest bank group is about 130 µm.
 
-The south band is 117 - 84 = 33 µm high below the data macros and 31.8 µm below the centre column. The slot under
-the centre column is 45 by 31.8 µm (about 1,430 µm²), which is too small for the 2,700 µm² of fetch queue, decode
-registers, merger and predecode. The fetch queue and decode registers are therefore bit-sliced along the south band
-from about x 90 to 225, each decode pin below its own slice.
+The south band is 117 - 84 = 33 µm high below the data macros and 31.8 µm below the centre column. Over the macro
+columns only M6 runs along the strip, so the band and M6 carry every wire between the two halves. The fetch queue,
+decode registers and merger (about 3,500 µm² together) therefore leave the band to the crossbar and the write bus
+and fill the east region, and the decode pins sit on the south edge below them. A group then crosses the strip once,
+from the crossbar to the queue, and never runs back along it to its pins.
 
 .. list-table::
    :header-rows: 1
@@ -459,19 +467,26 @@ from about x 90 to 225, each decode pin below its own slice.
      - South band, about 30 µm
    * - 0 to 44
      - Refill ports and fill buffer
-     - Read crossbar, gathering along the whole strip
+     - Fill buffer
    * - 44 to 135
-     - Bank groups 0 and 1
-     - Fetch queue and decode output registers, bit-sliced from about x 90
+     - Bank groups 0 and 1, each group's bypass registers and input selects in its channel
+     - Read crossbar, first level, and write bus
    * - 135 to 180
      - Target table and tag macros, pair predictor, tag compare
-     - Merger and predecode
+     - Crossbar port registers
    * - 180 to 271
-     - Bank groups 2 and 3
-     - Fetch queue and decode output registers, bit-sliced to about x 225
+     - Bank groups 2 and 3, as groups 0 and 1
+     - Read crossbar, first level, merger and write bus
    * - 271 to 350
-     - MBIST engine, TAP, APB slave and synchronizers
-     -
+     - Fetch queue, decode output registers, MBIST engine, TAP, APB slave and synchronizers
+     - Fetch queue and decode output registers, above the decode pins
+
+The placer alone does not keep to this plan. Left free, it pulls each group's bypass registers and the crossbar's
+port registers towards the fill unit at the west end, so the read data of the eastern groups crosses the centre
+column twice. Placement therefore starts with those registers set at half density in rows, each group's in the
+lower part of its own channel and the port registers in the band below the centre column, holds them there through
+global placement, and then moves every cell that drives only one group's macro pins or registers into that group's
+channel before legalisation.
 
 Pins
 ----
@@ -487,7 +502,7 @@ Pins
      - ``clk`` and ``rst_n`` at the centre, redirect and update spread above the centre column
      - 231
    * - South
-     - Decode, spread below the fetch queue slices from about x 90 to 225
+     - Decode, below the fetch queue in the east region, from about x 274 to 347
      - 383
    * - West
      - Refill request and response
@@ -496,8 +511,8 @@ Pins
      - APB, JTAG and test
      - 123
 
-The densest edge is the south one, with 383 pins over about 135 µm or 0.35 µm per pin, about seven times the M5
-pitch of 48 nm. Signals use M1 to M7.
+The densest edge is the south one, with 383 pins over about 73 µm. The pins alternate between M5 and M7, so each
+layer has one every 0.38 µm, about eight M5 tracks. Signals use M1 to M7.
 
 Power
 =====

@@ -27,23 +27,19 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# the die is three times as wide as it is tall, and the core inside a margin that keeps the pins clear of the grid
-set utilization 0.53
+# frozen with the RTL: the synthesized area at freeze (6,700 um2 of cells and 14,085 um2 of macros) over 53% sets the
+# core, the die is three times as wide as it is tall, and the margin keeps the pins clear of the grid
 set margin 2.16
-set row_height 0.27
 set site_width 0.054
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(8.0 * $margin + sqrt(16.0 * $margin * $margin + 12.0 * $core_target)) / 6.0}]
-set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set core_width [expr {round((3.0 * $die_height - 2 * $margin) / $site_width) * $site_width}]
+set core_width 347.328
+set core_height 112.860
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: cells %.0f um2 + macros %.0f um2 = %.0f um2, / %.2f = %.0f um2 of core" \
-  $cell_area $macro_area [expr {$cell_area + $macro_area}] $utilization $core_target]
-puts [format "outline: core %.3f x %.3f um (%.0f um2, %.1f%%), die %.3f x %.3f um (%.3f:1)" \
-  $core_width $core_height [expr {$core_width * $core_height}] \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
-  $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "outline: cells %.0f um2 + macros %.0f um2 = %.0f um2 in a core of %.3f x %.3f um (%.0f um2, %.1f%%)" \
+  $cell_area $macro_area [expr {$cell_area + $macro_area}] $core_width $core_height \
+  [expr {$core_width * $core_height}] [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "outline: die %.3f x %.3f um (%.0f um2, %.3f:1)" $die_width $die_height \
+  [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -169,7 +165,9 @@ edge_pins [port_names redir_*] north $span_left [expr {$centre - 3.0}] {M5 M7}
 edge_pins {clk rst_n} north [expr {$centre - 1.0}] [expr {$centre + 1.0}] {M5}
 edge_pins [port_names upd_*] north [expr {$centre + 3.0}] $span_right {M5 M7}
 
-# south: decode slots 0-3 and the group pc west, control in the middle, slots 4-7 and the target pc east
+# south: decode at the east end, below the fetch queue
+# the queue fills the east region, so its output registers sit above their pins and the groups never run back
+# along the strip; slots 0-3 and the group pc west, control in the middle, slots 4-7 and the target pc east
 set west_slots {}
 set east_slots {}
 foreach slot {0 1 2 3 4 5 6 7} {
@@ -186,10 +184,13 @@ foreach slot {0 1 2 3 4 5 6 7} {
     lappend east_slots {*}$pins
   }
 }
-edge_pins [concat $west_slots [port_names dec_pc*]] south $span_left [expr {$centre - 4.0}] {M5 M7}
+set decode_left [expr {[lindex $group_left 3] + $group_width + 2.0}]
+set decode_right [expr {$core_left + $core_width - 2.0}]
+set decode_centre [expr {($decode_left + $decode_right) / 2}]
+edge_pins [concat $west_slots [port_names dec_pc*]] south $decode_left [expr {$decode_centre - 2.0}] {M5 M7}
 edge_pins [port_names {dec_valid dec_ready dec_count* dec_split* dec_taken}] south \
-  [expr {$centre - 3.0}] [expr {$centre + 3.0}] {M5 M7}
-edge_pins [concat $east_slots [port_names dec_target_pc*]] south [expr {$centre + 4.0}] $span_right {M5 M7}
+  [expr {$decode_centre - 1.5}] [expr {$decode_centre + 1.5}] {M5 M7}
+edge_pins [concat $east_slots [port_names dec_target_pc*]] south [expr {$decode_centre + 2.0}] $decode_right {M5 M7}
 
 # west: refill
 edge_pins [port_names refill_*] west $bottom $top {M4 M6}
