@@ -12,7 +12,7 @@ ci:
 # verification
 SIGNOFF_CONFIG := signoff/ifu.toml
 
-.PHONY: bench mutants xprop model early signoff picture
+.PHONY: bench mutants xprop model early picture
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff/bench
 
@@ -34,28 +34,44 @@ picture: $(FLOW_BUILD)/stitch.odb
 	LAYOUT_DB=$(FLOW_BUILD)/stitch.odb LAYOUT_DEF=$(FLOW_BUILD)/stitch.def openroad -exit -no_splash scripts/write_def.tcl
 	klayout -b -r scripts/layout_picture.py -rd layout=$(FLOW_BUILD)/stitch.def -rd image=$(FLOW_BUILD)/place.png
 
-# own checks on the stitched database; the routed ones follow from the final database
-.PHONY: scan-shift xprop-netlist vt-share utilization hold-buffers clock-tree
-scan-shift: $(FLOW_BUILD)/stitch.odb
-	DATABASE=$(FLOW_BUILD)/stitch.odb CHAINS=$(FLOW_BUILD)/chains.txt OUT=$(FLOW_BUILD)/scan_shift scripts/scan_shift_sim.sh
+# own checks, on the stitched database before routing and on the final one after (CHECK_STAGE=final)
+CHECK_STAGE ?= stitch
+CHECK_DB := $(FLOW_BUILD)/$(CHECK_STAGE).odb
+CHECK_CHAINS := $(FLOW_BUILD)/$(if $(filter stitch,$(CHECK_STAGE)),chains.txt,chains_tree.txt)
+
+.PHONY: own-checks scan-shift xprop-netlist vt-share utilization hold-buffers clock-tree chains
+own-checks: scan-shift xprop-netlist vt-share utilization hold-buffers clock-tree chains
+
+scan-shift: $(CHECK_DB)
+	DATABASE=$(CHECK_DB) CHAINS=$(CHECK_CHAINS) OUT=$(FLOW_BUILD)/scan_shift_$(CHECK_STAGE) scripts/scan_shift_sim.sh
 
 # the four-state run reads the netlist and cell models that the scan shift wrote
 xprop-netlist: scan-shift
-	DESIGN_FILES=$(FLOW_BUILD)/scan_shift/netlist.v OUT=$(FLOW_BUILD)/xprop_netlist \
-	  CELL_MODELS="tb/ifu_bench_pkg.sv $(wildcard tb/models/*.v) $(FLOW_BUILD)/scan_shift/cell_models.v" tests/xprop/run.sh
+	DESIGN_FILES=$(FLOW_BUILD)/scan_shift_$(CHECK_STAGE)/netlist.v OUT=$(FLOW_BUILD)/xprop_$(CHECK_STAGE) \
+	  CELL_MODELS="tb/ifu_bench_pkg.sv $(wildcard tb/models/*.v) $(FLOW_BUILD)/scan_shift_$(CHECK_STAGE)/cell_models.v" \
+	  tests/xprop/run.sh
 
-vt-share: $(FLOW_BUILD)/stitch.odb
+vt-share: $(CHECK_DB)
 	CHECK_DB=$< $(OPENROAD) scripts/vt_share.tcl
 
-utilization: $(FLOW_BUILD)/stitch.odb $(FLOW_BUILD)/synth.v
+utilization: $(CHECK_DB) $(FLOW_BUILD)/synth.v
 	CHECK_DB=$< SYNTH_NETLIST=$(FLOW_BUILD)/synth.v $(OPENROAD) scripts/utilization.tcl
 
-hold-buffers: $(FLOW_BUILD)/cts.odb
+# chain count, lengths and lockups with the rest of the floorplan targets
+chains: $(CHECK_DB)
+	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+hold-buffers: $(if $(filter stitch,$(CHECK_STAGE)),$(FLOW_BUILD)/cts.odb,$(CHECK_DB))
 	CHECK_DB=$< $(OPENROAD) scripts/hold_buffers.tcl
 
-clock-tree: $(FLOW_BUILD)/cts.odb
+clock-tree: $(if $(filter stitch,$(CHECK_STAGE)),$(FLOW_BUILD)/cts.odb,$(CHECK_DB))
 	CHECK_DB=$< $(OPENROAD) scripts/clock_tree.tcl
 
 # the whole sign-off, from a clean checkout to GDS; hours, so outside ci
+# both the command and the own checks run, and either failing fails the target
+.PHONY: signoff
 signoff: $(FLOW_BUILD)/final.odb views
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/ifu || status=1; \
+	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=final || status=1; \
+	exit $$status

@@ -126,7 +126,125 @@ foreach pin $macro_pins {
     [expr {$distance / double($dbu)}]]
 }
 
+# chain order by clock leaf
+# a link between two flops on one leaf net shares the whole tree and carries no derate on unshared clock, while one
+# between leaves that part near the root misses hold by about a tenth of the insertion delay, so each run of flops
+# between lockups is walked leaf by leaf; a chain keeps its flops, lockups and ends, and a leaf's flops keep the order
+# of the placement walk
+proc reorder_run {flops tail} {
+  set head [[[lindex $flops 0] findITerm SI] getNet]
+  set leaves {}
+  foreach flop $flops {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set order [concat {*}[dict values $leaves]]
+  foreach flop $flops {
+    [$flop findITerm SI] disconnect
+  }
+  $tail disconnect
+  set net $head
+  foreach flop $order {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  $tail connect $net
+
+  # a lockup latch follows the clock and the place of the run's new last flop
+  set latch [$tail getInst]
+  if {[[$latch getMaster] getName] eq "DLLx1_ASAP7_75t_L"} {
+    set last [lindex $order end]
+    [$latch findITerm CLK] disconnect
+    [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+    $latch setLocation {*}[$last getLocation]
+  }
+  return [list $order [dict size $leaves]]
+}
+
+set instances {}
+foreach inst [$block getInsts] {
+  dict set instances [string map {\\ {}} [$inst getName]] $inst
+}
+set chain_file [open $build/chains.txt]
+set header {}
+set chains {}
+while {[gets $chain_file line] >= 0} {
+  if {[string match "#*" $line]} {
+    lappend header $line
+  } elseif {[string match "chain *" $line]} {
+    set title $line
+    set cells {}
+  } elseif {$line eq "end"} {
+    lappend chains [list $title $cells]
+  } else {
+    lassign $line kind name
+    if {$kind ni {flop lockup} || ![dict exists $instances $name]} {
+      error "cts: unknown chain cell '$line'"
+    }
+    lappend cells [list $kind [dict get $instances $name]]
+  }
+}
+close $chain_file
+if {[llength $chains] != 16} {
+  error "cts: [llength $chains] chains read, 16 expected"
+}
+
+set chain_file [open $build/chains_tree.txt w]
+puts $chain_file [join $header \n]
+set crossings 0
+foreach chain $chains {
+  lassign $chain title cells
+  set index [lindex $title 1]
+  set ordered {}
+  set run {}
+  foreach cell [concat $cells [list [list end [$block findInst scan_out_driver_$index]]]] {
+    lassign $cell kind inst
+    if {$kind eq "flop"} {
+      lappend run $inst
+      continue
+    }
+    set tail [$inst findITerm [expr {$kind eq "lockup" ? "D" : "A"}]]
+    lassign [reorder_run $run $tail] order leaf_count
+    incr crossings [expr {$leaf_count - 1}]
+    foreach flop $order {
+      lappend ordered "flop [string map {\\ {}} [$flop getName]]"
+    }
+    if {$kind eq "lockup"} {
+      lappend ordered "lockup [$inst getName]"
+    }
+    set run {}
+  }
+  puts $chain_file $title
+  puts $chain_file [join $ordered \n]
+  puts $chain_file end
+}
+close $chain_file
+puts "cts: chains reordered by clock leaf, $crossings links between leaves"
+
+# buffers left without loads by the reordering
+set removed 0
+while {1} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] && ![string match HB* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+      lappend idle $inst $output
+    }
+  }
+  if {![llength $idle]} break
+  foreach {inst output} $idle {
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+}
+puts "cts: $removed idle buffers removed"
+
+# the new links between leaves carry no buffers yet
 estimate_parasitics -placement
+repair_design
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement

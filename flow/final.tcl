@@ -19,8 +19,31 @@ if {[info exists ::env(FLOW_CORNER)]} {
     read_liberty $lib_dir/$macro.lib
   }
   read_db $build/final.odb
+
+  # the model would count the port driving cell into every arc and show the top a better hold than flat timing, so
+  # the view is written from a run-time copy of the constraints without it
+  set view_sdc $build/views/timing_sdc
+  file mkdir $view_sdc
+  foreach name {clocks.tcl derates.tcl ports.tcl} {
+    file copy -force constraints/$name $view_sdc/$name
+  }
+  set file [open constraints/func.sdc]
+  set text [string map [list constraints/ $view_sdc/] [read $file]]
+  close $file
+  set file [open $view_sdc/func.sdc w]
+  puts -nonewline $file $text
+  close $file
+  set file [open $view_sdc/ports.tcl]
+  set text [read $file]
+  close $file
+  if {![regsub -all -line {^set_driving_cell .*$} $text {} text]} {
+    error "final: no set_driving_cell in ports.tcl"
+  }
+  set file [open $view_sdc/ports.tcl w]
+  puts -nonewline $file $text
+  close $file
   set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
+  read_sdc $view_sdc/func.sdc
   read_spef $build/views/ifu_$corner.spef
   set_propagated_clock [all_clocks]
 
@@ -70,8 +93,9 @@ exec klayout -zz -rd design_name=ifu -rd in_def=$build/final.def -rd in_files=$c
   -rd out_file=$build/final.gds -rd tech_file=$build/klayout.lyt -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
-# netlists
+# netlists and chain definitions
 file mkdir $build/views
+file copy -force $build/chains_tree.txt $build/views/ifu_chains.txt
 set physical {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

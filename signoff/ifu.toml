@@ -14,6 +14,15 @@ synth = "$flow/synth.v"
 odb = "$flow/$stage.odb"
 gds = "$flow/final.gds"
 
+# supply feed points, one at each bump centre on its own net's M9 strap (50 um checkerboard about the die centre)
+[power]
+sources.VDD = [["M9", 24.22, 8.59], ["M9", 24.22, 108.59], ["M9", 74.22, 58.59], ["M9", 124.22, 8.59],
+               ["M9", 124.22, 108.59], ["M9", 174.22, 58.59], ["M9", 224.22, 8.59], ["M9", 224.22, 108.59],
+               ["M9", 274.22, 58.59], ["M9", 324.22, 8.59], ["M9", 324.22, 108.59]]
+sources.VSS = [["M9", 27.42, 58.59], ["M9", 77.42, 8.59], ["M9", 77.42, 108.59], ["M9", 127.42, 58.59],
+               ["M9", 177.42, 8.59], ["M9", 177.42, 108.59], ["M9", 227.42, 58.59], ["M9", 277.42, 8.59],
+               ["M9", 277.42, 108.59], ["M9", 327.42, 58.59]]
+
 # modes, the main one first
 [[mode]]
 name = "func"
@@ -49,7 +58,7 @@ model = ["tb/models/fakeram7_128x64.v"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched in placement order after global placement, and test_mode and scan_en are held low in functional operation"
+reason = "the chains are stitched in placement order after global placement and put in clock-leaf order after the tree, and test_mode and scan_en are held low in functional operation"
 
 # lockup latches on the scan chains
 [[allow]]
