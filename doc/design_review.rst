@@ -95,7 +95,7 @@ First review
        queue, decode registers, merger and predecode.
      - high
      - The fetch queue and decode registers are bit-sliced along the south band from about x 90 to 225, each decode
-       pin below its slice.
+       pin below its slice. This fix is withdrawn by R1-1.
      - Global placement in CI, with the density of the centre bins.
    * - DR-11
      - The size figures gave 1,100 cells per queue entry and 4,400 cells between depths 8 and 16, which disagree.
@@ -200,3 +200,15 @@ Second review
      - The key is the indexing pair's start PC: the start slot is XORed into the index and stored in the row, and
        ``upd_index_pc`` is widened to ``[43:2]``.
      - Bench run ``+test=loop`` (no redirect in the trained second half of 200 iterations).
+   * - R1-1
+     - Found by run R1. Over the macro columns only M6 runs along the strip, and about 2,550 nets crossed the centre
+       column where global route fits about 2,100. The placer had drawn the bypass and crossbar registers to the
+       fill unit at the west end, so the eastern read data crossed the strip twice, and the groups ran back from the
+       queue to decode pins below the middle.
+     - high
+     - The fetch queue, merger register and decode output registers take the east region, with the decode pins on
+       the south edge below them. The bank-group bypass registers, crossbar port registers and merger register are
+       anchored through global placement, single-group input logic is moved into its channel, each bypass register
+       folds its macro's own inputs, and the M6 straps keep the M7 pitch.
+     - Study P5: the worst crossing falls to 2,184 nets and the overflow of the placed design's global route from
+       7,636 to 261. Run R2 global route: overflow 553.

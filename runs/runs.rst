@@ -20,6 +20,7 @@ P4     dfe29fa  scan ports held at speed     stitching       0       0       n/a
 G1     a312bd2  gate simulation of P4        stitching       n/a     n/a     n/a    n/a       n/a     n/a
 G2     ab348d8  gate sim., L2 model fixed    stitching       n/a     n/a     n/a    n/a       n/a     n/a
 R1     9758e6c  tree and route of P3         detailed route  -151.6  -9,621  -70.4  10,972    39,635  9,134
+P5     8e0d79f  placement study, anchors     placement       n/a     n/a     n/a    261       n/a     8,084
 =====  =======  ===========================  ==============  ======  ======  =====  ========  ======  ==========
 
 Records:
@@ -32,5 +33,6 @@ Records:
 - P4: ``p4_placement.rst``
 - G1 and G2: ``g1_gatesim.rst``
 - R1: ``r1_first_route.rst`` (slack, hold and overflow at global route; DRC after the first detailed-route pass, which was stopped)
+- P5: ``p5_placement_study.rst`` (overflow of a global route of the placed design, before the tree; steps P5a to P5g)
 
 No run has yet reached a routed database, so no extracted timing, DRC-clean layout or GDS exists.
