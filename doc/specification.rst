@@ -438,7 +438,7 @@ The macro area is the sum of the LEF sizes:
 
 With about 7,500 µm² of standard cells, the outline at 53% utilization is (7,500 + 14,085) / 0.53 = 40,730 µm².
 A 3:1 rectangle of that area is 349.5 µm by 116.5 µm, so the outline is 350 µm by 117 µm (52.7%). The cell area is
-an estimate, and the outline is fixed from the synthesized area at RTL freeze.
+an estimate, and the frozen outline is derived from the synthesized area under Size below.
 
 Macro placement
 ---------------
@@ -587,9 +587,13 @@ Size
 The plan estimated a fetch-queue entry at about 570 cells and 165 µm². The first synthesis (runs S1a and S1b) gave
 39,854 cells at a depth of 8 and 45,633 at 16, so an entry costs 722 cells and 153 µm². Even the deepest queue stays
 below the planned 50,000, so ``FQ_DEPTH`` is set to 16, the planned size is corrected to the measured one, and no
-logic is added to reach a size. At that depth the synthesized cell area is 6,700 µm², which with the 14,085 µm² of
-macros sets the outline: 20,785 / 0.53 = 39,216 µm² of core, built as 347.328 x 112.860 µm inside a die of
-351.648 x 117.180 µm (run P4).
+logic is added to reach a size.
+
+The outline is fixed at RTL freeze (commit 454a89b). The frozen RTL synthesizes to 46,240 cells and 6,747 µm², which
+with the 14,085 µm² of macros asks for 20,832 / 0.53 = 39,306 µm² of core. The core is a whole number of 0.27 µm
+rows inside a 3:1 die with a 2.16 µm margin, and 418 rows give a core of 347.328 x 112.860 µm (39,199 µm², 53.1%),
+while 419 rows would give 52.9%. The die is therefore 351.648 x 117.180 µm, or 41,206 µm², the outline used since
+run P4.
 
 Verification
 ============

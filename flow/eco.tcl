@@ -31,6 +31,17 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 file mkdir $build/reports
 
 set block [ord::get_db_block]
+
+# instance and net names
+# insert_buffer gave the clock root buffer and its input net one name, which the written netlist cannot hold, so a
+# net that shares its name with an instance takes a suffix
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "eco: net [$net getName] renamed, an instance has its name"
+    $net rename [$net getName]_net
+  }
+}
+
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
