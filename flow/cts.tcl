@@ -49,17 +49,18 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# root buffer at the centre of the strip
-# the clk pin sits on the north edge above the centre, so one short stub feeds a root that is equally far from both
-# ends of the strip
+# root buffer in the centre channel
+# the clk pin sits on the north edge above the channel between the centre macro columns, so the root goes in that
+# channel at mid height, where one short stub feeds it and both ends of the strip are equally far; the centre of the
+# strip itself lies on a tag macro, so the root is left for the legaliser to set on a free site nearby
 set core [$block getCoreArea]
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $dbu}]
+set root_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 set clock_net [[$block findBTerm clk] getNet]
-insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [$clock_net getName] -location [list $centre_x $centre_y] \
+insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [$clock_net getName] -location [list $root_x $root_y] \
   -buffer_name clock_root -net_name clock_root
 set root [[lindex [$clock_net getITerms] 0] getInst]
-$root setPlacementStatus FIRM
 puts "cts: root [$root getName] at [$root getLocation]"
 
 # clock gates
@@ -247,6 +248,8 @@ estimate_parasitics -placement
 repair_design
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+global_connect
+puts "cts: root [$root getName] legalised at [$root getLocation]"
 estimate_parasitics -placement
 
 # port budgets from the built tree
@@ -275,6 +278,7 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 30} message]}
 }
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 set report $build/reports/cts.txt

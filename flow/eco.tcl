@@ -107,6 +107,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+global_connect
 
 set changed 0
 foreach net [$block getNets] {

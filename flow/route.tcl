@@ -74,8 +74,10 @@ report_design_area >> $report
 check_antennas -report_file $build/reports/grt_antennas.txt
 
 # detailed route
+# the router's late passes clear a few markers each at several minutes a pass (R2), so it stops after 24 and the
+# ECO stage routes the nets that still carry a marker again
 detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
-  -drc_report_iter_step 10 -verbose 1
+  -drc_report_iter_step 10 -droute_end_iter 24 -verbose 1
 check_antennas -report_file $build/reports/route_antennas.txt
 report_design_area
 
