@@ -21,6 +21,8 @@ G1     a312bd2  gate simulation of P4        stitching       n/a     n/a     n/a
 G2     ab348d8  gate sim., L2 model fixed    stitching       n/a     n/a     n/a    n/a       n/a     n/a
 R1     9758e6c  tree and route of P3         detailed route  -151.6  -9,621  -70.4  10,972    39,635  9,134
 P5     8e0d79f  placement study, anchors     placement       n/a     n/a     n/a    261       n/a     8,084
+R2     8e0d79f  tree and route of P5         detailed route  -31.4   -212.7  -53.0  553       670     8,602
+R3     2f12dd0  root fixed, 2 route passes   GDS             -57.5   -497    -57.0  557       8,048   8,589
 =====  =======  ===========================  ==============  ======  ======  =====  ========  ======  ==========
 
 Records:
@@ -34,5 +36,7 @@ Records:
 - G1 and G2: ``g1_gatesim.rst``
 - R1: ``r1_first_route.rst`` (slack, hold and overflow at global route; DRC after the first detailed-route pass, which was stopped)
 - P5: ``p5_placement_study.rst`` (overflow of a global route of the placed design, before the tree; steps P5a to P5g)
+- R2: ``r2_route.rst`` (slack and hold at global route; markers after the ninth detailed-route pass, when it was stopped)
+- R3: ``r3_short_route.rst`` (sign-off slack on the extracted short route, no ECO, estimates; markers after two passes)
 
-No run has yet reached a routed database, so no extracted timing, DRC-clean layout or GDS exists.
+R3 streamed the first GDS, from a route cut short at two passes. No clean route exists yet.
