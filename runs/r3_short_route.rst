@@ -75,7 +75,14 @@ The drop sits in the centre channel, between the two centre macro columns, where
 buffers of the tree stand. The nearest bumps are 12 to 50 um away, and the M6 straps have had the 10.8 um pitch
 since study P5, so the grid must be made denser there before the next route. The power check passed its items,
 and its figure is in the run's report (``build/signoff/r3_timing/report.json``), which had not been written when
-the record was made. The routing, antenna, DRC, LVS, clocks and slack checks had not closed either.
+the record was made, nor had the clocks and slack checks closed. The layout checks closed open, with every failure
+on the pending list, and antenna is not applicable, since the technology LEF states no rules::
+
+    OPEN  lvs          6 of 7 items passed, 332 s
+    OPEN  routing      4 of 40 items passed, 1256 s
+    OPEN  drc          3 of 16 items passed, 1669 s
+            fail rule/M4.AUX.3: 260 of 'M4 may not bend' at (137.60, 9.98) in ifu, ...
+            fail rule/M4.S.1: 230 of 'Min. vertical spacing between M4 : 24nm' at (137.65, 9.96) in ifu, ...
 
 Not run or not judged in R3: the router's later passes, the ECO stage, the timing views, the own scan shift and
 four-state simulations on the routed netlist, gate simulation of the routed netlist, and a full sign-off run with
