@@ -23,6 +23,15 @@ foreach {corner process} {slow SS fast FF} {
 read_db $build/route.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+# hold between clk and pclk
+# the stage times one mode, and scan shift clocks clk and pclk in phase, where the apb request registers meet the core
+# registers with no hold margin (R3: -225 ps over 214 endpoints in shift), so the functional mode's hold exceptions
+# between them are taken off; both clocks start at zero, so each check is the one that shift makes
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
+unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
+# a pclk lockup latch launches on the falling edge, which the functional 1250 ps core period meets with a rising edge
+# that scan shift never has (both clocks run at the shift period there), so those latches keep no hold check here
+set_false_path -hold -from [get_cells scan_lockup_*] -to [get_clocks clk]
 source $platform/setRC.tcl
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
@@ -89,6 +98,8 @@ foreach inst [$block getInsts] {
 # timing repair
 # unchanged cells are locked while the placer legalises, so only new and resized cells move
 global_route -start_incremental
+# slew and load on the extracted wires: R3 left 744 pins over the 320 ps limit, which the placement estimate missed
+repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 30} message]} {
   puts "eco: hold repair stopped: $message"

@@ -27,10 +27,14 @@ for {set y [expr {$centre_y - $bump_pitch * floor($centre_y / $bump_pitch)}]} {$
 }
 
 # mesh pitch and offsets
-# M8 and M9 run in VDD and VSS pairs every 25 um, one pair centred on each bump row and column
+# M8 and M9 run in VDD and VSS pairs every 10 um, one pair centred on each bump row and column. With a pair every
+# 25 um the current from each bump ran 25 um along one 1.6 um M9 strap before it met the next M8 pair, and the centre
+# channel dropped 4.2% (R3); M8 and M9 carry no signal wires, and 2 um is the widest strap they allow, so the pairs
+# are set two and a half times as close instead of wider, at the closest pitch that divides the bump pitch and leaves
+# the spacing that a pair of 1.6 um straps needs (6.4 um)
 set mesh_width 1.6
 set mesh_spacing 1.6
-set mesh_pitch [expr {$bump_pitch / 2}]
+set mesh_pitch [expr {$bump_pitch / 5}]
 set pair_half [expr {($mesh_width + $mesh_spacing) / 2}]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]

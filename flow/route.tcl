@@ -23,6 +23,15 @@ foreach {corner process} {slow SS fast FF} {
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+# hold between clk and pclk
+# the stage times one mode, and scan shift clocks clk and pclk in phase, where the apb request registers meet the core
+# registers with no hold margin (R3: -225 ps over 214 endpoints in shift), so the functional mode's hold exceptions
+# between them are taken off; both clocks start at zero, so each check is the one that shift makes
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
+unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
+# a pclk lockup latch launches on the falling edge, which the functional 1250 ps core period meets with a rising edge
+# that scan shift never has (both clocks run at the shift period there), so those latches keep no hold check here
+set_false_path -hold -from [get_cells scan_lockup_*] -to [get_clocks clk]
 source $platform/setRC.tcl
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
@@ -74,10 +83,10 @@ report_design_area >> $report
 check_antennas -report_file $build/reports/grt_antennas.txt
 
 # detailed route
-# the router's late passes clear a few markers each at several minutes a pass (R2), so it stops after 24 and the
+# the router's late passes clear a few markers each at several minutes a pass (R2), so it stops after 14 and the
 # ECO stage routes the nets that still carry a marker again
 detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
-  -drc_report_iter_step 10 -droute_end_iter 24 -verbose 1
+  -drc_report_iter_step 10 -droute_end_iter 14 -verbose 1
 check_antennas -report_file $build/reports/route_antennas.txt
 report_design_area
 
