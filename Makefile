@@ -72,6 +72,6 @@ clock-tree: $(if $(filter stitch,$(CHECK_STAGE)),$(FLOW_BUILD)/cts.odb,$(CHECK_D
 .PHONY: signoff
 signoff: $(FLOW_BUILD)/final.odb views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/ifu || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/ifu || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=final || status=1; \
 	exit $$status

@@ -134,10 +134,38 @@ foreach net [$block getNets] {
 puts "eco: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
+# detailed route with pin access retries
+# on a routed block the router can stop with DRT-1231 on a pin of a net that was not touched; that net loses its
+# wires and the route is run again
+proc route_changed {block drc_report} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+      return
+    }
+    if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message - inst_name pin_name]} {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: $message"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    puts "eco: no access point on $inst_name/$pin_name, net [$net getName] routed again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  error "eco: detailed route stopped four times on pin access"
+}
+
 # routing of the changed nets, then any net that still carries a marker
 # a net named by a marker loses its wires and is routed again, up to three rounds
 set drc_report $build/reports/eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+route_changed $block $drc_report
 for {set round 1} {$round <= 3} {incr round} {
   if {![file exists $drc_report]} break
   set marked {}
@@ -159,7 +187,7 @@ for {set round 1} {$round <= 3} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  detailed_route -output_drc $drc_report -verbose 1
+  route_changed $block $drc_report
 }
 check_antennas -report_file $build/reports/eco_antennas.txt
 write_db $build/eco.odb
