@@ -23,6 +23,7 @@ R1     9758e6c  tree and route of P3         detailed route  -151.6  -9,621  -70
 P5     8e0d79f  placement study, anchors     placement       n/a     n/a     n/a    261       n/a     8,084
 R2     8e0d79f  tree and route of P5         detailed route  -31.4   -212.7  -53.0  553       670     8,602
 R3     2f12dd0  root fixed, 2 route passes   GDS             -57.5   -497    -57.0  557       8,048   8,589
+I1     b4c499d  grid study on R3's layout    GDS             n/a     n/a     n/a    n/a       n/a     n/a
 =====  =======  ===========================  ==============  ======  ======  =====  ========  ======  ==========
 
 Records:
@@ -38,5 +39,6 @@ Records:
 - P5: ``p5_placement_study.rst`` (overflow of a global route of the placed design, before the tree; steps P5a to P5g)
 - R2: ``r2_route.rst`` (slack and hold at global route; markers after the ninth detailed-route pass, when it was stopped)
 - R3: ``r3_short_route.rst`` (sign-off slack on the extracted short route, no ECO, estimates; markers after two passes)
+- I1: ``i1_grid_study.rst`` (static drop of grid variants on R3's layout, estimates)
 
 R3 streamed the first GDS, from a route cut short at two passes. No clean route exists yet.
