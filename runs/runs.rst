@@ -24,6 +24,7 @@ P5     8e0d79f  placement study, anchors     placement       n/a     n/a     n/a
 R2     8e0d79f  tree and route of P5         detailed route  -31.4   -212.7  -53.0  553       670     8,602
 R3     2f12dd0  root fixed, 2 route passes   GDS             -57.5   -497    -57.0  557       8,048   8,589
 I1     b4c499d  grid study on R3's layout    GDS             n/a     n/a     n/a    n/a       n/a     n/a
+R4     b4c499d  full run, no ECO, sign-off   GDS             -89.6   -1,458  -99.7  447       110     8,480
 =====  =======  ===========================  ==============  ======  ======  =====  ========  ======  ==========
 
 Records:
@@ -40,5 +41,7 @@ Records:
 - R2: ``r2_route.rst`` (slack and hold at global route; markers after the ninth detailed-route pass, when it was stopped)
 - R3: ``r3_short_route.rst`` (sign-off slack on the extracted short route, no ECO, estimates; markers after two passes)
 - I1: ``i1_grid_study.rst`` (static drop of grid variants on R3's layout, estimates)
+- R4: ``r4_full_run.rst`` (sign-off slack on the extracted full route, ECO not finished, estimates; markers after 14 passes)
 
-R3 streamed the first GDS, from a route cut short at two passes. No clean route exists yet.
+R3 streamed the first GDS, from a route cut short at two passes. R4 is the first full run with a sign-off run in
+all four modes. No clean route exists yet.
