@@ -113,6 +113,10 @@ drc           M4 may not bend 28, M4.S.1 14, M4.S.2 2, V3.W.1 1, in 87 of 432 wi
 lvs           12 shorts, VDD to VSS among them, at the same places
 ============  ==============================================================================================
 
+The worst clock pin, ``u_front.u_predictor.pair[80]``, hangs on the leaf net ``clknet_leaf_13``, whose 24 sinks
+and driver spread from x 37 to 114 um, across a macro column, although the tree was built with a cluster diameter
+of 40 um. Why the leaf grew so wide has not been traced.
+
 The power check counts 67.28 mW on the workload at TT, 49.38 mW of it in the macros (their Liberty clock energy
 and the requirement's estimate). The shift-mode hold misses between ``pclk`` and ``clk`` of R3 (-225 ps over 214
 endpoints) are gone; the shift misses left start at the ``scan_in`` ports. The IR figures equal study I1's grid A
