@@ -62,7 +62,11 @@ stood at 30% with 1,083,312 markers and 32 GB, and it was stopped::
 The likely cause is that the incremental global route in a fresh session had no routes of the untouched nets to
 start from, so it routed them all again, and the detailed router then took every net as new. This was not proved. The same happened in a trial of the stage on R3's
 route. The ECO stage must route only the changed nets, for example from the global-route guides that the route
-stage writes, and it must be tried on a copy of a routed database before the next full run.
+stage writes, and it must be tried on a copy of a routed database before the next full run. The global router's
+own project describes the same behaviour for an incremental route that starts from a database read from disk.
+The simpler course is to repair slew, setup and hold on global-route parasitics inside the route stage, where the
+global routes are still in memory and the incremental calls touch only the changed nets, and to keep the ECO
+stage for the few misses that detailed routing leaves (R4 had -95.0 ps of hold at global route).
 
 Own checks on the final database
 --------------------------------
