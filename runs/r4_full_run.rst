@@ -67,6 +67,9 @@ own project describes the same behaviour for an incremental route that starts fr
 The simpler course is to repair slew, setup and hold on global-route parasitics inside the route stage, where the
 global routes are still in memory and the incremental calls touch only the changed nets, and to keep the ECO
 stage for the few misses that detailed routing leaves (R4 had -95.0 ps of hold at global route).
+A trial of that repair on R4's tree database found 66 slew violations (108 buffers), 30 setup endpoints and 938
+hold endpoints at global route; its hold repair had made no reported progress after 13 minutes and was stopped, so
+the route stage was left unchanged.
 
 Own checks on the final database
 --------------------------------
