@@ -81,6 +81,82 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
   -repair_clock_nets
 
+# wide leaves
+# the sink clustering leaves a few leaves with sinks on both sides of a macro column (R4: clknet_leaf_13 from x 37 to
+# 114 um and 344 ps of clock slew at its far pins), so such a leaf is cut at its widest gap until each part spans at
+# most 40 um, and each new part gets a copy of the leaf buffer, fed from the leaf buffer's input at the same level
+set leaf_span [expr {40 * $dbu}]
+proc split_sinks {sinks span} {
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] < 2 || $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted $i-1 $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [split_sinks [lrange $sorted 0 $cut-1] $span] [split_sinks [lrange $sorted $cut end] $span]]
+}
+
+set split_leaves 0
+set leaf_copies 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![string match {*DFF*} [[[$iterm getInst] getMaster] getName]] &&
+        ![string match {SDF*} [[[$iterm getInst] getMaster] getName]] &&
+        ![string match {DLL*} [[[$iterm getInst] getMaster] getName]]} {
+      set sinks {}
+      break
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set parts [split_sinks $sinks $leaf_span]
+  if {[llength $parts] < 2} continue
+  incr split_leaves
+  set leaf_buffer [$driver getInst]
+  set input [[$leaf_buffer findITerm A] getNet]
+  set part_index 0
+  foreach part $parts {
+    set x [expr {round([::tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / double([llength $part]))}]
+    set y [expr {round([::tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / double([llength $part]))}]
+    if {$part_index == 0} {
+      $leaf_buffer setLocation $x $y
+    } else {
+      set name "[$leaf_buffer getName]_part$part_index"
+      set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set part_net [odb::dbNet_create $block "[$net getName]_part$part_index"]
+      $part_net setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $part_net
+      foreach sink $part {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      incr leaf_copies
+    }
+    incr part_index
+  }
+}
+puts "cts: $split_leaves wide leaves split, $leaf_copies leaf buffers added"
+
 # macro clock pins on the register tree
 # each macro joins the leaf net whose buffer is nearest its clock pin and drives ungated registers
 set leaves {}

@@ -120,7 +120,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-set changed 0
+set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -129,17 +129,63 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr changed
+  dict set changed $name 1
 }
-puts "eco: $changed nets to route again"
+puts "eco: [dict size $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+
+# nets named by a router marker
+proc marked_nets {drc_report} {
+  set marked {}
+  set file [open $drc_report]
+  foreach line [split [read $file] \n] {
+    if {![string match *srcs:* $line]} continue
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set marked $name 1
+    }
+  }
+  close $file
+  return $marked
+}
+
+# routing scope
+# the router routes every net that has guides, and in a new session it laid new routes over the old wires of every
+# net (R4: 1,083,312 markers at 30% of the first pass), so only the changed nets and those named by the route stage's
+# markers keep their guides; the other nets keep their wires, and their guides are held here for a later round
+set marked [marked_nets $build/reports/route_drc.rpt]
+foreach name [dict keys $marked] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $marked] nets with markers from the route stage routed again"
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $changed $name] || [dict exists $marked $name]} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested]]
+  }
+  if {[llength $guides]} {
+    dict set held $name $guides
+    $net clearGuides
+  }
+}
+puts "eco: guides held for [dict size $held] nets"
 
 # detailed route with pin access retries
 # on a routed block the router can stop with DRT-1231 on a pin of a net that was not touched; that net loses its
 # wires and the route is run again
 proc route_changed {block drc_report} {
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 20} message]} {
       return
     }
     if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message - inst_name pin_name]} {
@@ -166,22 +212,21 @@ proc route_changed {block drc_report} {
 # a net named by a marker loses its wires and is routed again, up to three rounds
 set drc_report $build/reports/eco_drc.rpt
 route_changed $block $drc_report
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
   if {![file exists $drc_report]} break
-  set marked {}
-  set file [open $drc_report]
-  foreach line [split [read $file] \n] {
-    if {![string match *srcs:* $line]} continue
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      dict set marked $name 1
-    }
-  }
-  close $file
+  set marked [marked_nets $drc_report]
   if {![dict size $marked]} break
   puts "eco: round $round, [dict size $marked] nets with markers"
   foreach name [dict keys $marked] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[dict exists $held $name]} {
+      foreach guide [dict get $held $name] {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested
+        odb::dbGuide_create $net $layer $via_layer [odb::Rect $x0 $y0 $x1 $y1] $congested
+      }
+      dict unset held $name
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

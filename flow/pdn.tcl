@@ -27,14 +27,13 @@ for {set y [expr {$centre_y - $bump_pitch * floor($centre_y / $bump_pitch)}]} {$
 }
 
 # mesh pitch and offsets
-# M8 and M9 run in VDD and VSS pairs every 10 um, one pair centred on each bump row and column. With a pair every
-# 25 um the current from each bump ran 25 um along one 1.6 um M9 strap before it met the next M8 pair, and the centre
-# channel dropped 4.2% (R3); M8 and M9 carry no signal wires, and 2 um is the widest strap they allow, so the pairs
-# are set two and a half times as close instead of wider, at the closest pitch that divides the bump pitch and leaves
-# the spacing that a pair of 1.6 um straps needs (6.4 um)
-set mesh_width 1.6
-set mesh_spacing 1.6
-set mesh_pitch [expr {$bump_pitch / 5}]
+# M8 and M9 run in VDD and VSS pairs of the widest strap they allow (2 um), seven pairs to the bump pitch, one pair
+# centred on each bump row and column. Each bump feeds one M9 strap at a point, and with pairs of 1.6 um every 25 um
+# the centre channel dropped 4.2% (R3) and with pairs every 10 um 3.7% (R4); study I1 read 2.8% for this mesh on the
+# R3 placement. M8 and M9 carry no signal wires, so their density costs no routing
+set mesh_width 2.0
+set mesh_spacing 1.2
+set mesh_pitch [expr {$bump_pitch / 7}]
 set pair_half [expr {($mesh_width + $mesh_spacing) / 2}]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
@@ -45,10 +44,11 @@ set m8_offset [expr {fmod([lindex $bump_rows 0] - $pair_half - $core_y, $mesh_pi
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# wider M5 and M7 straps took the drop of study I1 from 2.77% to 2.46%
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 # over the macro columns M6 is the one layer that runs along the strip, so its straps keep the M7 pitch
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 0.544 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
