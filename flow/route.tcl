@@ -83,10 +83,10 @@ report_design_area >> $report
 check_antennas -report_file $build/reports/grt_antennas.txt
 
 # detailed route
-# the router's late passes clear a few markers each at several minutes a pass (R2), so it stops after 14 and the
-# ECO stage routes the nets that still carry a marker again
+# the router's late passes clear about a hundred markers each at 10 to 14 minutes a pass (R4: 312 after pass 10, 110
+# after pass 13), so it stops after 11 passes and the ECO stage routes the nets that still carry a marker again
 detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
-  -drc_report_iter_step 10 -droute_end_iter 14 -verbose 1
+  -drc_report_iter_step 10 -droute_end_iter 11 -verbose 1
 check_antennas -report_file $build/reports/route_antennas.txt
 report_design_area
 
