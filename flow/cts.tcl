@@ -87,11 +87,14 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
 # most 40 um, and each new part gets a copy of the leaf buffer, fed from the leaf buffer's input at the same level
 set leaf_span [expr {40 * $dbu}]
 proc split_sinks {sinks span} {
+  if {[llength $sinks] < 2} {
+    return [list $sinks]
+  }
   set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
   set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
   set width [expr {[lindex $xs end] - [lindex $xs 0]}]
   set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $sinks] < 2 || $width + $height <= $span} {
+  if {$width + $height <= $span} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
@@ -125,6 +128,7 @@ foreach net [$block getNets] {
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list $iterm $x $y]
   }
+  if {[llength $sinks] < 2} continue
   set parts [split_sinks $sinks $leaf_span]
   if {[llength $parts] < 2} continue
   incr split_leaves
