@@ -212,7 +212,6 @@ module ifu_pair_predictor
 
   // pair and key registers
   always_ff @(posedge clk) begin
-    pair          <= next_pair;
     pair_saved    <= pair;
     pair_conflict <= next_a_group == next_b_group;
     ix            <= ix_next;
@@ -220,12 +219,16 @@ module ifu_pair_predictor
     group_set     <= set_next;
   end
 
+  // pair is reset although a redirect loads every bit, because synthesis folds its hold into the fallback
+  // increment, and four-state netlist simulation then keeps an unknown bit after the first redirect
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pair        <= '0;
       ix_live     <= 1'b0;
       group_read  <= 4'd0;
       group_use_b <= 4'd0;
     end else begin
+      pair        <= next_pair;
       ix_live     <= table_read && !update_write;
       group_read  <= read_next;
       group_use_b <= use_b_next;
