@@ -301,28 +301,6 @@ foreach chain $chains {
 close $chain_file
 puts "cts: chains reordered by clock leaf, $crossings links between leaves"
 
-# buffers left without loads by the reordering
-set removed 0
-while {1} {
-  set idle {}
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] && ![string match HB* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
-      lappend idle $inst $output
-    }
-  }
-  if {![llength $idle]} break
-  foreach {inst output} $idle {
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
-    }
-    incr removed
-  }
-}
-puts "cts: $removed idle buffers removed"
-
 # the new links between leaves carry no buffers yet
 estimate_parasitics -placement
 repair_design
@@ -390,5 +368,31 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 1 >> $report
 report_design_area >> $report
+
+# buffers left without loads by the reordering
+# the tree's own dummy loads also drive nothing and stay; a repair after the removal stopped on a deleted pin
+# (ORD-2018), so the buffers off the clock nets are removed only here, once the stage's repairs are done
+set removed 0
+while {1} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] && ![string match HB* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [$input getSigType] eq "CLOCK"} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+      lappend idle [$inst getName] [expr {$output eq "NULL" ? "" : [$output getName]}]
+    }
+  }
+  if {![llength $idle]} break
+  foreach {inst output} $idle {
+    delete_instance $inst
+    if {$output ne ""} {
+      delete_net $output
+    }
+    incr removed
+  }
+}
+puts "cts: $removed idle buffers removed"
 
 write_db $build/cts.odb
