@@ -1,37 +1,3 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-set build $::env(FLOW_BUILD)
-set_thread_count $::env(FLOW_THREADS)
-source $platform/liberty_suppressions.tcl
-
-# slow and fast corners
-# the fakeram views are typical only, so one file serves both corners
-define_corners slow fast
-set lib_dir $platform/lib/NLDM
-foreach {corner process} {slow SS fast FF} {
-  foreach flavour {LVT RVT SLVT} {
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${flavour}_${process}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${process}_nldm_220122.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${flavour}_${process}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${process}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
-  }
-  foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
-    read_liberty -corner $corner $lib_dir/$macro.lib
-  }
-}
-
-read_db $build/route.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-# hold between clk and pclk
-# the stage times one mode, and scan shift clocks clk and pclk in phase, where the apb request registers meet the core
-# registers with no hold margin (R3: -225 ps over 214 endpoints in shift), so the functional mode's hold exceptions
-# between them are taken off; both clocks start at zero, so each check is the one that shift makes
-unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
-unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
-# a pclk lockup latch launches on the falling edge, which the functional 1250 ps core period meets with a rising edge
-# that scan shift never has (both clocks run at the shift period there), so those latches keep no hold check here
-set_false_path -hold -from [get_cells scan_lockup_*] -to [get_clocks clk]
 # scan inputs
 # the functional mode holds scan_in low and gives it no delay, so the stage saw no hold check on it, and scan shift
 # missed hold from scan_in by 53 ps (R4); the stage takes shift's minimum input delay, and a maximum that fits the core
@@ -40,24 +6,8 @@ unset_case_analysis [get_ports scan_in*]
 set scan_reference [at_mean_arrival clk]
 set_input_delay {*}$scan_reference -min 0 [get_ports scan_in*]
 set_input_delay {*}$scan_reference -max 500 [get_ports scan_in*]
-source $platform/setRC.tcl
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-M7 -clock M5-M7
-file mkdir $build/reports
 
 set block [ord::get_db_block]
-
-# instance and net names
-# insert_buffer gave the clock root buffer and its input net one name, which the written netlist cannot hold, so a
-# net that shares its name with an instance takes a suffix
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    puts "eco: net [$net getName] renamed, an instance has its name"
-    $net rename [$net getName]_net
-  }
-}
 
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
@@ -238,10 +188,9 @@ proc marked_nets {drc_report} {
   return $marked
 }
 
-# routing scope
-# the router routes every net that has guides, and in a new session it laid new routes over the old wires of every
-# net (R4: 1,083,312 markers at 30% of the first pass), so only the changed nets and those named by the route stage's
-# markers keep their guides; the other nets keep their wires, and their guides are held here for a later round
+# nets with router markers
+# the route stage stops with markers left (R4: 312 after pass 10), so those nets lose their wires and are routed
+# again from their guides with the changed ones
 set marked [marked_nets $build/reports/route_drc.rpt]
 foreach name [dict keys $marked] {
   set net [$block findNet $name]
@@ -252,23 +201,6 @@ foreach name [dict keys $marked] {
   }
 }
 puts "eco: [dict size $marked] nets with markers from the route stage routed again"
-set held {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $changed $name] || [dict exists $marked $name]} continue
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested]]
-  }
-  if {[llength $guides]} {
-    dict set held $name $guides
-    $net clearGuides
-  }
-}
-puts "eco: guides held for [dict size $held] nets"
 
 # detailed route with pin access retries
 # on a routed block the router can stop with DRT-1231 on a pin of a net that was not touched; that net loses its
@@ -310,13 +242,6 @@ for {set round 1} {$round <= 2} {incr round} {
   foreach name [dict keys $marked] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[dict exists $held $name]} {
-      foreach guide [dict get $held $name] {
-        lassign $guide layer via_layer x0 y0 x1 y1 congested
-        odb::dbGuide_create $net $layer $via_layer [odb::Rect $x0 $y0 $x1 $y1] $congested
-      }
-      dict unset held $name
-    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -325,6 +250,16 @@ for {set round 1} {$round <= 2} {incr round} {
   route_changed $block $drc_report
 }
 check_antennas -report_file $build/reports/eco_antennas.txt
+# instance and net names
+# insert_buffer gave the clock root buffer and its input net one name, which the written netlist cannot hold, so a
+# net that shares its name with an instance takes a suffix, once the router is done with the nets
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "eco: net [$net getName] renamed, an instance has its name"
+    $net rename [$net getName]_net
+  }
+}
+
 write_db $build/eco.odb
 
 # result on fresh extraction

@@ -91,3 +91,10 @@ check_antennas -report_file $build/reports/route_antennas.txt
 report_design_area
 
 write_db $build/route.odb
+
+# ECO in the routing session
+# the router keeps its model of the routed block for the rest of the session, where a second detailed_route takes
+# the nets that the repair changed; read into a new session the routed block gave every net new routes over the old
+# wires (R4: 1,083,312 markers at 30% of the first pass, and 974,870 in a trial on R4's route with the guides of
+# untouched nets removed), so the ECO runs here and writes its own database
+source flow/eco.tcl
