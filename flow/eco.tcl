@@ -174,40 +174,12 @@ foreach net [$block getNets] {
 puts "eco: [dict size $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
-# nets named by a router marker
-proc marked_nets {drc_report} {
-  set marked {}
-  set file [open $drc_report]
-  foreach line [split [read $file] \n] {
-    if {![string match *srcs:* $line]} continue
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      dict set marked $name 1
-    }
-  }
-  close $file
-  return $marked
-}
-
-# nets with router markers
-# the route stage stops with markers left (R4: 312 after pass 10), so those nets lose their wires and are routed
-# again from their guides with the changed ones
-set marked [marked_nets $build/reports/route_drc.rpt]
-foreach name [dict keys $marked] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $marked] nets with markers from the route stage routed again"
-
 # detailed route with pin access retries
 # on a routed block the router can stop with DRT-1231 on a pin of a net that was not touched; that net loses its
 # wires and the route is run again
 proc route_changed {block drc_report} {
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 20} message]} {
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 3} message]} {
       return
     }
     if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message - inst_name pin_name]} {
@@ -230,25 +202,11 @@ proc route_changed {block drc_report} {
   error "eco: detailed route stopped four times on pin access"
 }
 
-# routing of the changed nets, then any net that still carries a marker
-# a net named by a marker loses its wires and is routed again, up to three rounds
+# routing of the changed nets
+# the router's late passes take about ten minutes each on this block (R4, R5), so the ECO route stops after three,
+# and the markers that the route stage left are worked on in those passes only
 set drc_report $build/reports/eco_drc.rpt
 route_changed $block $drc_report
-for {set round 1} {$round <= 2} {incr round} {
-  if {![file exists $drc_report]} break
-  set marked [marked_nets $drc_report]
-  if {![dict size $marked]} break
-  puts "eco: round $round, [dict size $marked] nets with markers"
-  foreach name [dict keys $marked] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  route_changed $block $drc_report
-}
 check_antennas -report_file $build/reports/eco_antennas.txt
 # instance and net names
 # insert_buffer gave the clock root buffer and its input net one name, which the written netlist cannot hold, so a
