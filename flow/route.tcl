@@ -84,7 +84,7 @@ check_antennas -report_file $build/reports/grt_antennas.txt
 
 # detailed route
 # the router's late passes clear about a hundred markers each at 10 to 14 minutes a pass (R4: 312 after pass 10, 110
-# after pass 13), so it stops after 11 passes and the ECO stage routes the nets that still carry a marker again
+# after pass 13), so it stops after 11 passes and the ECO's route passes work on the markers left
 detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
   -drc_report_iter_step 10 -droute_end_iter 11 -verbose 1
 check_antennas -report_file $build/reports/route_antennas.txt
@@ -96,5 +96,8 @@ write_db $build/route.odb
 # the router keeps its model of the routed block for the rest of the session, where a second detailed_route takes
 # the nets that the repair changed; read into a new session the routed block gave every net new routes over the old
 # wires (R4: 1,083,312 markers at 30% of the first pass, and 974,870 in a trial on R4's route with the guides of
-# untouched nets removed), so the ECO runs here and writes its own database
-source flow/eco.tcl
+# untouched nets removed), so the ECO runs here and writes its own database. An ECO error must not fail the route
+# stage, since make then deletes the routed database (R5 lost three hours of routing so); the eco target fails instead
+if {[catch {source flow/eco.tcl} message]} {
+  puts "route: ECO stopped: $message"
+}
