@@ -84,7 +84,7 @@ check_antennas -report_file $build/reports/grt_antennas.txt
 
 # detailed route
 # the router's late passes clear about a hundred markers each at 10 to 14 minutes a pass (R4: 312 after pass 10, 110
-# after pass 13), so it stops after 11 passes and the ECO's route passes work on the markers left
+# after pass 13), so it stops after pass 11 and the ECO's route passes work on the markers left
 detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
   -drc_report_iter_step 10 -droute_end_iter 11 -verbose 1
 check_antennas -report_file $build/reports/route_antennas.txt
