@@ -14,7 +14,8 @@ area (46,240 cells, 6,747 um2 of cells and 14,085 um2 of macros at 53%) is a die
 with a core of 39,199 um2 at 53.1%. After freeze an RTL change needs a reason from a report, a review or a failing
 test. One change has been made since: commit af2e433 resets the predictor's `pair` register, because synthesis
 folded its hold into the fallback increment as (~p & p), which left `refill_req_valid` and `refill_req_id` unknown in
-the four-state simulation of R4's netlists. The outline stays as frozen.
+the four-state simulation of R4's netlists. The outline stays as frozen. On the changed RTL the bench (17 of 17
+runs), coverage and mutation checks pass in `signoff run --only` runs outside a full sign-off.
 
 Run R4 (commit b4c499d) is the first full run to GDS with a sign-off run in all four modes. Its detailed route ran
 all 14 passes and left 110 markers. Its ECO stage did not finish (its detailed route took up every net again and
