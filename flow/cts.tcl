@@ -84,8 +84,9 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
 # wide leaves
 # the sink clustering leaves a few leaves with sinks on both sides of a macro column (R4: clknet_leaf_13 from x 37 to
 # 114 um and 344 ps of clock slew at its far pins), so such a leaf is cut at its widest gap until each part spans at
-# most 40 um, and each new part gets a copy of the leaf buffer, fed from the leaf buffer's input at the same level
-set leaf_span [expr {40 * $dbu}]
+# most 60 um, and each new part gets a copy of the leaf buffer, fed from the leaf buffer's input at the same level.
+# At 40 um the cut took 235 leaves and added 354 buffers (R5), where only a few wide leaves had broken the slew limit
+set leaf_span [expr {60 * $dbu}]
 proc split_sinks {sinks span} {
   if {[llength $sinks] < 2} {
     return [list $sinks]

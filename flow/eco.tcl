@@ -139,8 +139,13 @@ dict for {name inst} $port_registers {
 puts "eco: [dict size $port_registers] port registers, $moved moved to another leaf"
 
 # slew and load on the extracted wires: R3 left 744 pins over the 320 ps limit, which the placement estimate missed
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# a repair that stops leaves the changes made so far, which are legalised and routed like the others
+if {[catch {repair_design} message]} {
+  puts "eco: slew repair stopped: $message"
+}
+if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100} message]} {
+  puts "eco: setup repair stopped: $message"
+}
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 30} message]} {
   puts "eco: hold repair stopped: $message"
 }

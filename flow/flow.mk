@@ -100,11 +100,11 @@ check-constraints: $(FLOW_BUILD)/stitch.odb
 # clock tree, routing, eco and final stages
 STAGE_SDC := constraints/func.sdc constraints/clocks.tcl constraints/derates.tcl constraints/ports.tcl
 CTS_INPUTS := $(FLOW_BUILD)/stitch.odb flow/cts.tcl $(STAGE_SDC)
-ROUTE_INPUTS := $(FLOW_BUILD)/cts.odb flow/route.tcl flow/eco.tcl $(STAGE_SDC)
+ROUTE_INPUTS := $(FLOW_BUILD)/cts.odb flow/route.tcl flow/route_setup.tcl flow/eco.tcl $(STAGE_SDC)
 FINAL_INPUTS := $(FLOW_BUILD)/eco.odb flow/final.tcl $(STAGE_SETUP)
 VIEW_CORNERS := slow fast
 
-.PHONY: cts route eco final views
+.PHONY: cts route eco final views grt-report
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
@@ -127,6 +127,11 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.sum
 # the global-route database is written on the way, and the ECO's at the end
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.sum
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route.log
+
+# timing on the global route, in a session of its own from the database that the route stage writes on the way
+grt-report: $(FLOW_BUILD)/reports/grt.txt
+$(FLOW_BUILD)/reports/grt.txt: $(FLOW_BUILD)/route.odb flow/grt_report.tcl flow/route_setup.tcl
+	$(OPENROAD) flow/grt_report.tcl 2>&1 | tee $(FLOW_BUILD)/logs/grt_report.log
 
 # the ECO runs in the routing session and writes its database after the routed one
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb

@@ -44,8 +44,10 @@ set m8_offset [expr {fmod([lindex $bump_rows 0] - $pair_half - $core_y, $mesh_pi
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# wider M5 and M7 straps took the drop of study I1 from 2.77% to 2.46%
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+# grid C of study I1: the wider M7 straps took its drop from 2.77% to 2.66%; M5 stays at 0.12 um, since the 0.216 um
+# straps of R5 doubled global-route overflow (917 against 447) in the band under the centre macro column, where M5 is
+# the one vertical layer above the macros' pins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 # over the macro columns M6 is the one layer that runs along the strip, so its straps keep the M7 pitch
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 0.544 -pitch 10.8 -offset 2.7
