@@ -24,16 +24,17 @@ Route
 -----
 
 Global routing overflowed by 447 (R3: 557), 260 of it on M6, with +19.2 ps of setup slack and -95.0 ps of hold
-slack on global-route parasitics. Detailed routing ran its 14 passes in 186 minutes and left 110 markers:
+slack on global-route parasitics. Detailed routing ran 15 passes (0 to 14) in 186 minutes and left 110 markers
+(an earlier copy of this table listed 14 passes and left out pass 5; the counts below are read from the log):
 
 =====  ========  =====  ========  =====  ========
 pass   markers   pass   markers   pass   markers
 =====  ========  =====  ========  =====  ========
-0      27,341    5      905       10     312
-1      8,581     6      772       11     215
-2      8,071     7      650       12     136
-3      2,473     8      556       13     110
-4      1,612     9      446
+0      27,341    5      1,154     10     446
+1      8,581     6      905       11     312
+2      8,071     7      772       12     215
+3      2,473     8      650       13     136
+4      1,612     9      556       14     110
 =====  ========  =====  ========  =====  ========
 
 ECO

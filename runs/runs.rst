@@ -43,7 +43,7 @@ Records:
 - R2: ``r2_route.rst`` (slack and hold at global route; markers after the ninth detailed-route pass, when it was stopped)
 - R3: ``r3_short_route.rst`` (sign-off slack on the extracted short route, no ECO, estimates; markers after two passes)
 - I1: ``i1_grid_study.rst`` (static drop of grid variants on R3's layout, estimates)
-- R4: ``r4_full_run.rst`` (sign-off slack on the extracted full route, ECO not finished, estimates; markers after 14 passes)
+- R4: ``r4_full_run.rst`` (sign-off slack on the extracted full route, ECO not finished, estimates; markers after 15 passes, 0 to 14)
 - E1: ``e1_eco_trials.rst`` (markers at 30% of the ECO's first detailed-route pass in a new session, when it was stopped)
 - R5: ``r5_route.rst`` (slack and hold from the flow's own extraction of the detailed route, before the ECO stopped; markers after the route stage's last pass; the routed database was lost)
 

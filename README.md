@@ -18,7 +18,7 @@ the four-state simulation of R4's netlists. The outline stays as frozen. On the 
 runs), coverage and mutation checks pass in `signoff run --only` runs outside a full sign-off.
 
 Run R4 (commit b4c499d) is the first full run to GDS with a sign-off run in all four modes. Its detailed route ran
-all 14 passes and left 110 markers. Its ECO stage did not finish (its detailed route took up every net again and
+all 15 passes (0 to 14) and left 110 markers. Its ECO stage did not finish (its detailed route took up every net again and
 was stopped), so the final stage ran on the routed database with the ECO's net renaming alone, and the misses that
 the ECO would have repaired remain. The figures below come from R4 unless the row names another run. Bench,
 coverage, mutation and gate-simulation figures are from R4's sign-off run, which read the RTL before the change
@@ -41,7 +41,7 @@ only where it changed the figure.
 | four modes: func, shift, capture, mbist | one SDC each; all four timed by sign-off on the routed, extracted layout; setup misses in func, capture and mbist, hold misses in func, shift and capture | R4 |
 | about 50,000 cells | 46,240 at synthesis of the frozen RTL and 46,317 after the change, `FQ_DEPTH` 16, the top of its range; 52,959 in R4's final database | R4, R5 |
 | 3:1 outline at 53% starting utilization, fixed at RTL freeze | die 351.648 x 117.180 um (41,206 um2, 3.001:1), core 39,199 um2 at 53.1%; 58.0% placed | R4, frozen at 454a89b |
-| signal routing on M1 to M7, power from bumps on a 50 um pitch | M2 to M7 signals, M8 and M9 mesh with bump pins on a 50 um checkerboard; global route overflow 447; detailed route 110 markers after 14 passes (R5: overflow 917, 1,230 markers after pass 11); not clean | R4, R5 |
+| signal routing on M1 to M7, power from bumps on a 50 um pitch | M2 to M7 signals, M8 and M9 mesh with bump pins on a 50 um checkerboard; global route overflow 447; detailed route 110 markers after pass 14 (R5: overflow 917, 1,230 markers after pass 11); not clean | R4, R5 |
 | SLVT at most 28% of cells | 3.7% of 52,959 cells | R4, own check |
 | hold buffers under 10% of cell area | 4,474 buffers, 326.2 um2, 3.85% (R5's tree: 5,529 buffers, with the `scan_in` paths now timed) | R4, own check |
 | 16 chains within 10 flip-flops, lockups at clock changes | 16 chains of 710 or 711 scan flip-flops, 2 lockup latches, in clock-leaf order; scan shift passes on every chain of the final netlist | R4, own checks |
