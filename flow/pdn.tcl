@@ -44,7 +44,9 @@ set m8_offset [expr {fmod([lindex $bump_rows 0] - $pair_half - $core_y, $mesh_pi
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# grid C of study I1: the wider M7 straps took its drop from 2.77% to 2.66%; M5 stays at 0.12 um, since the 0.216 um
+# grid C of study I1: the wider M7 straps took its drop from 2.77% to 2.66% (sign-off read 2.31% on R6), but the
+# deck allows M7 at most 0.64 um wide (M7.W.2, 61 markers on R6's straps), so these straps are still to be redrawn
+# within that width. M5 stays at 0.12 um, since the 0.216 um
 # straps of R5 doubled global-route overflow (917 against 447) in the band under the centre macro column, where M5 is
 # the one vertical layer above the macros' pins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3

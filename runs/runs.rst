@@ -5,29 +5,32 @@ Every run that decided something, failed ones included. Slack is in ps at the sl
 unless the record says otherwise. Placement slack uses ideal clocks and placement parasitics, so it is an estimate.
 Area is standard-cell area without the 14,085 um2 of macros.
 
-=====  =======  ===========================  ==============  ======  ======  =====  ========  =======  ==========
-run    commit   what                         stage reached   WNS     TNS     hold   overflow  DRC      area (um2)
-=====  =======  ===========================  ==============  ======  ======  =====  ========  =======  ==========
-P1     d973638  trial, stand-in fill unit    placement       -108.2  -783.0  n/a    n/a       n/a      6,639
-S1a    6c175e9  synthesis at FQ_DEPTH 8      synthesis       n/a     n/a     n/a    n/a       n/a      5,177
-S1b    6c175e9  synthesis at FQ_DEPTH 16     synthesis       n/a     n/a     n/a    n/a       n/a      6,398
-M1     6c175e9  mutation check               bench           n/a     n/a     n/a    n/a       n/a      n/a
-P2     cfb88e7  full RTL, FQ_DEPTH 16        placement       0       0       n/a    n/a       n/a      7,715
-M2     9e5bb56  mutation check               bench           n/a     n/a     n/a    n/a       n/a      n/a
-C1     45947bb  coverage of the twelve runs  bench           n/a     n/a     n/a    n/a       n/a      n/a
-P3     350c812  full RTL, clean build        stitching       0       0       n/a    n/a       n/a      7,702
-P4     dfe29fa  scan ports held at speed     stitching       0       0       n/a    n/a       n/a      7,702
-G1     a312bd2  gate simulation of P4        stitching       n/a     n/a     n/a    n/a       n/a      n/a
-G2     ab348d8  gate sim., L2 model fixed    stitching       n/a     n/a     n/a    n/a       n/a      n/a
-R1     9758e6c  tree and route of P3         detailed route  -151.6  -9,621  -70.4  10,972    39,635   9,134
-P5     8e0d79f  placement study, anchors     placement       n/a     n/a     n/a    261       n/a      8,084
-R2     8e0d79f  tree and route of P5         detailed route  -31.4   -212.7  -53.0  553       670      8,602
-R3     2f12dd0  root fixed, 2 route passes   GDS             -57.5   -497    -57.0  557       8,048    8,589
-I1     b4c499d  grid study on R3's layout    GDS             n/a     n/a     n/a    n/a       n/a      n/a
-R4     b4c499d  full run, no ECO, sign-off   GDS             -89.6   -1,458  -99.7  447       110      8,480
-E1     16372cc  ECO routing trials on R4     detailed route  n/a     n/a     n/a    n/a       974,870  n/a
-R5     97907ad  pair reset, grid D, ECO      detailed route  -164.1  -6,274  -61.2  917       1,230    8,762
-=====  =======  ===========================  ==============  ======  ======  =====  ========  =======  ==========
+=====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
+run    commit   what                         stage reached   WNS     TNS      hold   overflow  DRC      area (um2)
+=====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
+P1     d973638  trial, stand-in fill unit    placement       -108.2  -783.0   n/a    n/a       n/a      6,639
+S1a    6c175e9  synthesis at FQ_DEPTH 8      synthesis       n/a     n/a      n/a    n/a       n/a      5,177
+S1b    6c175e9  synthesis at FQ_DEPTH 16     synthesis       n/a     n/a      n/a    n/a       n/a      6,398
+M1     6c175e9  mutation check               bench           n/a     n/a      n/a    n/a       n/a      n/a
+P2     cfb88e7  full RTL, FQ_DEPTH 16        placement       0       0        n/a    n/a       n/a      7,715
+M2     9e5bb56  mutation check               bench           n/a     n/a      n/a    n/a       n/a      n/a
+C1     45947bb  coverage of the twelve runs  bench           n/a     n/a      n/a    n/a       n/a      n/a
+P3     350c812  full RTL, clean build        stitching       0       0        n/a    n/a       n/a      7,702
+P4     dfe29fa  scan ports held at speed     stitching       0       0        n/a    n/a       n/a      7,702
+G1     a312bd2  gate simulation of P4        stitching       n/a     n/a      n/a    n/a       n/a      n/a
+G2     ab348d8  gate sim., L2 model fixed    stitching       n/a     n/a      n/a    n/a       n/a      n/a
+R1     9758e6c  tree and route of P3         detailed route  -151.6  -9,621   -70.4  10,972    39,635   9,134
+P5     8e0d79f  placement study, anchors     placement       n/a     n/a      n/a    261       n/a      8,084
+R2     8e0d79f  tree and route of P5         detailed route  -31.4   -212.7   -53.0  553       670      8,602
+R3     2f12dd0  root fixed, 2 route passes   GDS             -57.5   -497     -57.0  557       8,048    8,589
+I1     b4c499d  grid study on R3's layout    GDS             n/a     n/a      n/a    n/a       n/a      n/a
+R4     b4c499d  full run, no ECO, sign-off   GDS             -89.6   -1,458   -99.7  447       110      8,480
+E1     16372cc  ECO routing trials on R4     detailed route  n/a     n/a      n/a    n/a       974,870  n/a
+R5     97907ad  pair reset, grid D, ECO      detailed route  -164.1  -6,274   -61.2  917       1,230    8,762
+T1     4f2709a  placement trial, band limit  stitching       n/a     n/a      n/a    1,705     n/a      n/a
+T2     4f2709a  placement trial, grid B      stitching       n/a     n/a      n/a    618       n/a      n/a
+R6     4f2709a  grid C, no ECO, sign-off     GDS             -159.5  -14,310  -27.2  909       1,073    8,463
+=====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
 
@@ -46,7 +49,13 @@ Records:
 - R4: ``r4_full_run.rst`` (sign-off slack on the extracted full route, ECO not finished, estimates; markers after 15 passes, 0 to 14)
 - E1: ``e1_eco_trials.rst`` (markers at 30% of the ECO's first detailed-route pass in a new session, when it was stopped)
 - R5: ``r5_route.rst`` (slack and hold from the flow's own extraction of the detailed route, before the ECO stopped; markers after the route stage's last pass; the routed database was lost)
+- T1 and T2: ``r6_full_run.rst`` (global-route overflow of the stitched database alone, no tree; each trial a
+  local change to commit 4f2709a, not committed: a 40% placement limit over the band below the centre column, and
+  grid B's 0.544 um M7 straps)
+- R6: ``r6_full_run.rst`` (sign-off slack on the extracted route without the ECO, whose route was stopped for
+  memory; estimates; markers after pass 8)
 
 R3 streamed the first GDS, from a route cut short at two passes. R4 is the first full run with a sign-off run in
-all four modes. R5 is the first run with the ECO in the routing session, which stopped with an error. No clean route
-exists yet.
+all four modes. R5 is the first run with the ECO in the routing session, which stopped with an error. R6 is the
+first run of the changed RTL to GDS and sign-off; its ECO repaired but its route was stopped. No clean route exists
+yet.
