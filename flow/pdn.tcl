@@ -46,9 +46,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # grid C of study I1: the wider M7 straps took its drop from 2.77% to 2.66% (sign-off read 2.31% on R6), but the
 # deck allows M7 at most 0.64 um wide (M7.W.2, 61 markers on R6's straps), so these straps are still to be redrawn
-# within that width. M5 stays at 0.12 um, since the 0.216 um
-# straps of R5 doubled global-route overflow (917 against 447) in the band under the centre macro column, where M5 is
-# the one vertical layer above the macros' pins
+# within that width. M5 is back at 0.12 um: R5's 0.216 um straps were suspected of doubling global-route overflow
+# under the centre macro column (917 against R4's 447), but R6 overflowed by 909 without them, and the increase was
+# already there after placement (runs T1 and T2)
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 # over the macro columns M6 is the one layer that runs along the strip, so its straps keep the M7 pitch
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
