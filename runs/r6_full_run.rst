@@ -103,7 +103,9 @@ the changed nets (EST-0027), so that figure is not a measurement; hold repair in
 The incremental global route then ran about 20 minutes on one thread. The detailed route that followed assigned
 tracks to every net again (315,428 vertical and 252,210 horizontal wires, as in a full route) and its first pass
 rose from the 1,073 markers it inherited to 36,791 at 80%, as a full route's first pass does: the routing session
-did not keep the router to the changed nets either (compare run E1). At that point, 19 minutes into the pass, the
+did not keep the router to the changed nets either (compare run E1). Its guide counts show why: the router took
+guides for every net from the incremental global route (151,124 on M1 and 192,611 on M2, against 148,268 and
+183,911 in the route stage's own detailed route), not only for the 3,068 changed nets. At that point, 19 minutes into the pass, the
 kernel stopped the process for memory (34 GB resident), because the sign-off run of the route without the ECO
 (below) had been started beside it on the same machine. The route stage failed, make deleted ``route.odb``, and it
 was restored from a copy taken before the ECO's route. No ECO database exists for R6.
