@@ -12,7 +12,7 @@ ci:
 # verification
 SIGNOFF_CONFIG := signoff/ifu.toml
 
-.PHONY: bench mutants xprop model early picture
+.PHONY: bench mutants xprop model early picture eco-swap-check
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff/bench
 
@@ -22,12 +22,16 @@ mutants:
 xprop:
 	tests/xprop/run.sh
 
+# the ECO stage's swap check on a bad input; it passes when the stage stops
+eco-swap-check: $(FLOW_BUILD)/route.odb
+	DATABASE=$< OUT=$(FLOW_BUILD)/eco_swap_check scripts/eco_swap_check.sh
+
 # protocol models, outside ci
 model:
 	$(MAKE) -C model model
 
 early: $(FLOW_BUILD)/stitch.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/stitch.odb -j 8 --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --early $(FLOW_BUILD)/stitch.odb -j 8 --out build/signoff/early
 
 # layout picture of the placed design
 picture: $(FLOW_BUILD)/stitch.odb
@@ -72,6 +76,6 @@ clock-tree: $(if $(filter stitch,$(CHECK_STAGE)),$(FLOW_BUILD)/cts.odb,$(CHECK_D
 .PHONY: signoff
 signoff: $(FLOW_BUILD)/final.odb views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/ifu || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j 8 --record --out build/signoff/ifu || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=final || status=1; \
 	exit $$status

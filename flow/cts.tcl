@@ -396,4 +396,86 @@ while {1} {
 }
 puts "cts: $removed idle buffers removed"
 
+# port registers near the mean arrival
+# a register on a port path must clock within 62.5 ps of the mean arrival at every corner (R4: 22 of 947 up to
+# 92.7 ps late at the slow corner), so each one more than 50 ps off moves to the leaf within 25 um whose registers
+# clock closest to the mean, at most three to a leaf so that its slew holds. The moves were made in the routed ECO
+# until R6; they are made here, last in the stage, because a pin moved in the database after an estimate of the
+# parasitics stops every later repair in the session with EST-0104 (R5), and the routing stage repairs next
+set mean [mean_clock_arrival clk slow]
+proc port_registers {block} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(scan_|test_mode|clk$|pclk|presetn|apb_|tck|trst_n|jtag_)} [$bterm getName]]} continue
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list [$bterm getNet]]
+    set seen {}
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] == $forward} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        if {[[$inst getMaster] isBlock]} continue
+        foreach other [$inst getITerms] {
+          if {[$other getSigType] ne "SIGNAL" || [$other isOutputSignal] != $forward} continue
+          if {[$other getNet] ne "NULL"} {
+            lappend queue [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+set port_registers [port_registers $block]
+proc clock_arrival_slow {inst} {
+  return [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] arrival_max_rise]
+}
+set leaf_arrival {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]] || ![string match *clock_root*_regs* [$net getName]]} continue
+  set times {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    lappend times [clock_arrival_slow [$iterm getInst]]
+  }
+  if {[llength $times]} {
+    dict set leaf_arrival [$net getName] [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+}
+set moved 0
+set added {}
+dict for {name inst} $port_registers {
+  set clock_pin [$inst findITerm CLK]
+  set offset [expr {[clock_arrival_slow $inst] - $mean}]
+  if {abs($offset) <= 50 || ![dict exists $leaf_arrival [[$clock_pin getNet] getName]]} continue
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_offset $offset
+  dict for {leaf time} $leaf_arrival {
+    set driver [[$block findNet $leaf] getFirstOutput]
+    lassign [[$driver getInst] getLocation] leaf_x leaf_y
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > 25 * [$block getDbUnitsPerMicron]} continue
+    if {[dict exists $added $leaf] && [dict get $added $leaf] >= 3} continue
+    if {abs($time - $mean) < abs($best_offset)} {
+      set best $leaf
+      set best_offset [expr {$time - $mean}]
+    }
+  }
+  if {$best eq "" || abs($offset) - abs($best_offset) < 20} continue
+  dict incr added $best
+  $clock_pin disconnect
+  $clock_pin connect [$block findNet $best]
+  puts [format "eco: %s from %.1f to about %.1f ps off the mean, on %s" $name $offset $best_offset $best]
+  incr moved
+}
+puts "eco: [dict size $port_registers] port registers, $moved moved to another leaf"
+
 write_db $build/cts.odb

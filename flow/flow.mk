@@ -100,7 +100,8 @@ check-constraints: $(FLOW_BUILD)/stitch.odb
 # clock tree, routing, eco and final stages
 STAGE_SDC := constraints/func.sdc constraints/clocks.tcl constraints/derates.tcl constraints/ports.tcl
 CTS_INPUTS := $(FLOW_BUILD)/stitch.odb flow/cts.tcl $(STAGE_SDC)
-ROUTE_INPUTS := $(FLOW_BUILD)/cts.odb flow/route.tcl flow/route_setup.tcl flow/eco.tcl $(STAGE_SDC)
+ROUTE_INPUTS := $(FLOW_BUILD)/cts.odb flow/route.tcl flow/route_setup.tcl $(STAGE_SDC)
+ECO_INPUTS := $(FLOW_BUILD)/route.odb flow/eco.tcl flow/route_setup.tcl $(STAGE_SDC)
 FINAL_INPUTS := $(FLOW_BUILD)/eco.odb flow/final.tcl $(STAGE_SETUP)
 VIEW_CORNERS := slow fast
 
@@ -118,13 +119,16 @@ $(FLOW_BUILD)/cts.sum: $(CTS_INPUTS) FORCE
 $(FLOW_BUILD)/route.sum: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 
+$(FLOW_BUILD)/eco.sum: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS))
+
 $(FLOW_BUILD)/final.sum: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS))
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.sum
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/cts.log
 
-# the global-route database is written on the way, and the ECO's at the end
+# the global-route database, repaired, is written on the way
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.sum
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route.log
 
@@ -133,9 +137,9 @@ grt-report: $(FLOW_BUILD)/reports/grt.txt
 $(FLOW_BUILD)/reports/grt.txt: $(FLOW_BUILD)/route.odb flow/grt_report.tcl flow/route_setup.tcl
 	$(OPENROAD) flow/grt_report.tcl 2>&1 | tee $(FLOW_BUILD)/logs/grt_report.log
 
-# the ECO runs in the routing session and writes its database after the routed one
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb
-	@test -f $@
+# the ECO changes no wire, so it runs in a session of its own on the routed database
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.sum
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco.log
 
 # the gds, netlists, parasitics and abstract are written with the final database
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sum

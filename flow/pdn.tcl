@@ -44,15 +44,17 @@ set m8_offset [expr {fmod([lindex $bump_rows 0] - $pair_half - $core_y, $mesh_pi
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# grid C of study I1: the wider M7 straps took its drop from 2.77% to 2.66% (sign-off read 2.31% on R6), but the
-# deck allows M7 at most 0.64 um wide (M7.W.2, 61 markers on R6's straps), so these straps are still to be redrawn
-# within that width. M5 is back at 0.12 um: R5's 0.216 um straps were suspected of doubling global-route overflow
-# under the centre macro column (917 against R4's 447), but R6 overflowed by 909 without them, and the increase was
-# already there after placement (runs T1 and T2)
+# M5 stays at 0.12 um: R5's 0.216 um straps were suspected of doubling global-route overflow under the centre macro
+# column (917 against R4's 447), but R6 overflowed by 909 without them, and the increase was already there after
+# placement (runs T1 and T2)
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# over the macro columns M6 is the one layer that runs along the strip, so its straps keep the M7 pitch
+# over the macro columns M6 is the one layer that runs along the strip, so its straps take the wider M7 pitch of 10.8 um
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 0.544 -pitch 10.8 -offset 2.7
+# M7 within the deck's width: grid C's 1.088 um straps every 10.8 um took the drop from 2.77% to 2.66% in study I1
+# (sign-off read 2.31% on R6) but broke M7.W.2, which allows M7 at most 0.64 um wide (61 markers on R6). Straps of
+# 0.576 um every 5.4 um give each rail 0.107 um of M7 per um of strip against grid C's 0.101, and twice the vias
+# to M6 and M8, while taking a third of M7's tracks (grid C a quarter), which M7's light signal load can spare
+add_pdn_stripe -grid core -layer M7 -width 0.576 -spacing 0.544 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}

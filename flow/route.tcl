@@ -24,36 +24,58 @@ foreach net [[ord::get_db_block] getNets] {
 # global route
 pin_access
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# repair on the global route
+# until R6 the slew, setup and hold repairs ran after detailed routing, and their changed nets sent the router over
+# every net again (R6: guides for every net, 36,791 markers in its first pass). They run here instead, on parasitics
+# from the global route, and the global router takes only the nets that they changed. R6's global route read -74.7 ps
+# of setup slack and -26.9 ps of hold slack where its extracted route read -181.3 ps and -46.4 ps, so the margins take
+# most of that gap, and the slew margin is for the 1,005 pins that sign-off found over the limit on R6's route
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+estimate_parasitics -global_routing
+puts "route: global route, before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+global_route -start_incremental
+set_placement_padding -global -left 1 -right 1
+# a repair that stops keeps the changes made so far, which are legalised and routed like the others
+if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
+  puts "route: slew repair stopped: $message"
+}
+if {[catch {repair_timing -setup -setup_margin 80 -repair_tns 100} message]} {
+  puts "route: setup repair stopped: $message"
+}
+if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 30} message]} {
+  puts "route: hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+puts "route: global route, after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
 write_guides $build/route.guide
 write_db $build/grt.odb
 
 # global-route timing
-# the global-route report runs in a session of its own (flow/grt_report.tcl, reading grt.odb): an estimate from the
-# global route here leaves the estimator tracking net changes, and the ECO's first repair then stopped with EST-0104
-# (inconsistent parasitics state) once it had moved registers between clock leaves (R5); a trial on a placed database
-# showed the same error after estimate_parasitics and one pin moved, and none without the estimate
+# the full report on the global route runs in a session of its own (flow/grt_report.tcl, reading grt.odb)
 
 # antennas
 # the asap7 technology LEF states no antenna rules, so this check is expected to find nothing
 check_antennas -report_file $build/reports/grt_antennas.txt
 
 # detailed route
-# the first passes clear most markers, and the late ones run a few workers at a time (R5: passes 9 to 11 took 19 to
-# 31 minutes each on 14 threads for about 150 markers a pass), so the router stops after pass 8 (R4: 650 markers
-# there) and the ECO's three route passes work on the markers left
+# the first passes clear most markers and the later ones few (R6: 27,586 after pass 0, 1,374 after pass 5 and
+# 1,073 after pass 8, passes 6 to 8 taking 32 minutes on 14 threads), so the router stops after pass 5
 detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
-  -drc_report_iter_step 4 -droute_end_iter 8 -verbose 1
+  -drc_report_iter_step 2 -droute_end_iter 6 -verbose 1
 check_antennas -report_file $build/reports/route_antennas.txt
 report_design_area
 
 write_db $build/route.odb
-
-# ECO in the routing session
-# the router keeps its model of the routed block for the rest of the session, where a second detailed_route takes
-# the nets that the repair changed; read into a new session the routed block gave every net new routes over the old
-# wires (R4: 1,083,312 markers at 30% of the first pass, and 974,870 in a trial on R4's route with the guides of
-# untouched nets removed), so the ECO runs here and writes its own database. An ECO error must not fail the route
-# stage, since make then deletes the routed database (R5 lost three hours of routing so); the eco target fails instead
-if {[catch {source flow/eco.tcl} message]} {
-  puts "route: ECO stopped: $message"
-}

@@ -34,6 +34,14 @@ unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
 # a pclk lockup latch launches on the falling edge, which the functional 1250 ps core period meets with a rising edge
 # that scan shift never has (both clocks run at the shift period there), so those latches keep no hold check here
 set_false_path -hold -from [get_cells scan_lockup_*] -to [get_clocks clk]
+# scan inputs
+# the functional mode holds scan_in low and gives it no delay, so the stage saw no hold check on it, and scan shift
+# missed hold from scan_in by 53 ps (R4); the stage takes shift's minimum input delay, and a maximum that fits the core
+# period
+unset_case_analysis [get_ports scan_in*]
+set scan_reference [at_mean_arrival clk]
+set_input_delay {*}$scan_reference -min 0 [get_ports scan_in*]
+set_input_delay {*}$scan_reference -max 500 [get_ports scan_in*]
 source $platform/setRC.tcl
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
