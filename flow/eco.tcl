@@ -33,7 +33,7 @@ foreach corner {slow fast} {
   report_checks -path_delay min -scenes $corner -format end -group_path_count 5 >> $report
 }
 
-# outlines and pins before the swap
+# outlines, pins and connections before the swap
 proc cell_shape {master} {
   set pins {}
   foreach mterm [$master getMTerms] {
@@ -45,23 +45,45 @@ proc cell_shape {master} {
   }
   return [list [$master getWidth] [$master getHeight] [lsort $pins]]
 }
+proc connections {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]]
+  }
+  return [lsort $pins]
+}
 set masters {}
+set connected {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
+  dict set connected [$inst getName] [connections $inst]
 }
 
+# global router state
+# the global router follows every cell swap in the database, and with no state loaded it stopped the session on the
+# first swap (signal 11 in its dirty-net callback, on R6's routed database); an incremental start loads its state
+# from the routed database's guides in seconds. No incremental end follows, since no wire changes
+set_routing_layers -signal M2-M7 -clock M5-M7
+global_route -start_incremental
+
 # setup repair by threshold-voltage swap
-# a repair that stops keeps the swaps made so far
-if {[catch {repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100} message]} {
+# the repair's other moves would resize cells, swap the nets on commutative pins (which the routed wires do not
+# follow) or insert cells, so they are all turned off; a repair that stops keeps the swaps made so far
+if {[catch {repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
+      -skip_buffer_removal -skip_last_gasp -setup_margin 5 -repair_tns 100} message]} {
   puts "eco: setup repair stopped: $message"
 }
 
-# every swapped cell must keep its outline and pins, or the routed wires no longer meet them
+# every swapped cell must keep its outline, pins and nets, or the routed wires no longer meet them
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
     error "eco: $name was added by the repair"
+  }
+  if {[dict get $connected $name] ne [connections $inst]} {
+    error "eco: the nets on the pins of $name changed"
   }
   set before [dict get $masters $name]
   if {$before eq [$inst getMaster]} continue
@@ -92,7 +114,9 @@ puts "eco: after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-puts $report "after repair: $swapped cells swapped"
+set channel [open $report a]
+puts $channel "after repair: $swapped cells swapped"
+close $channel
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_tns >> $report

@@ -1,33 +1,41 @@
 #!/usr/bin/env bash
 # the ECO stage's swap check, seen to fail: the stage runs on a routed database (DATABASE, default the route
-# stage's) with its repair replaced by one that resizes a buffer (tests/cases/eco_bad_swap.tcl), and this script
-# passes only if the stage stops on the changed outline without writing its database. A database without wires
-# stops the stage earlier, where it writes the extracted parasitics, and fails this script
+# stage's) once for each bad input, with its repair replaced by one that resizes a buffer
+# (tests/cases/eco_bad_swap.tcl) or one that swaps the nets on two gate inputs (tests/cases/eco_bad_pins.tcl), and
+# this script passes only if the stage stops on that change each time without writing its database. A database
+# without wires stops the stage earlier, where it writes the extracted parasitics, and fails this script
 set -uo pipefail
 cd "$(dirname "$0")/.."
 database=${DATABASE:-build/flow/route.odb}
 out=${OUT:-build/eco_swap_check}
+threads=${FLOW_THREADS:-4}
 if [ ! -f "$database" ]; then
     echo "eco_swap_check: no database $database"
     exit 1
 fi
-rm -rf "$out"
-mkdir -p "$out"
-ln -s "$(realpath "$database")" "$out/route.odb"
-FLOW_BUILD=$out FLOW_THREADS=${FLOW_THREADS:-4} openroad -exit -no_splash -threads "${FLOW_THREADS:-4}" \
-    tests/cases/eco_bad_swap.tcl > "$out/eco.log" 2>&1
-status=$?
-grep -E "eco_bad_swap|^eco:|Error" "$out/eco.log" | tail -n 5
-if [ "$status" -eq 0 ]; then
-    echo "eco_swap_check: FAIL, the stage finished on a resized buffer"
-    exit 1
-fi
-if ! grep -q "whose outline or pins differ" "$out/eco.log"; then
-    echo "eco_swap_check: FAIL, the stage stopped (status $status) but not on the swap check"
-    exit 1
-fi
-if [ -f "$out/eco.odb" ]; then
-    echo "eco_swap_check: FAIL, the stage wrote its database"
-    exit 1
-fi
-echo "eco_swap_check: pass, the stage stopped on the resized buffer"
+failed=0
+for case in "eco_bad_swap:whose outline or pins differ" "eco_bad_pins:the nets on the pins of"; do
+    name=${case%%:*}
+    expected=${case#*:}
+    dir=$out/$name
+    rm -rf "$dir"
+    mkdir -p "$dir"
+    ln -s "$(realpath "$database")" "$dir/route.odb"
+    FLOW_BUILD=$dir FLOW_THREADS=$threads openroad -exit -no_splash -threads "$threads" \
+        "tests/cases/$name.tcl" > "$dir/eco.log" 2>&1
+    status=$?
+    grep -E "^$name|^eco:|Error" "$dir/eco.log" | tail -n 4
+    if [ "$status" -eq 0 ]; then
+        echo "eco_swap_check: $name FAIL, the stage finished"
+        failed=1
+    elif ! grep -q "$expected" "$dir/eco.log"; then
+        echo "eco_swap_check: $name FAIL, the stage stopped (status $status) but not on the swap check"
+        failed=1
+    elif [ -f "$dir/eco.odb" ]; then
+        echo "eco_swap_check: $name FAIL, the stage wrote its database"
+        failed=1
+    else
+        echo "eco_swap_check: $name pass, the stage stopped on the bad change"
+    fi
+done
+exit $failed

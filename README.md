@@ -79,7 +79,8 @@ and KLayout. The protocol models also need Rumur (Debian package `rumur`).
 | `make model` | the two Murphi models, outside CI |
 | `make picture` | the placed layout as a PNG |
 | `make grt-report` | timing on the global route, from the database that the route stage writes on the way |
-| `make cts route final views` | clock tree with the chains in leaf order, routing with the ECO at the end of its session, final database with GDS, netlists, parasitics, abstract, chain file and timing views |
+| `make cts route eco final views` | clock tree with the chains in leaf order and the port registers on leaves near the mean arrival, routing with slew, setup and hold repair on the global route, the ECO (threshold-voltage swaps on the extracted route, no wire changed), final database with GDS, netlists, parasitics, abstract, chain file and timing views |
+| `make eco-swap-check` | the ECO stage on the routed database with a repair that resizes a buffer (`tests/cases/eco_bad_swap.tcl`); passes when the stage stops on the changed outline |
 | `make own-checks CHECK_STAGE=final` | the project's own checks (scan shift, four-state netlist run, SLVT share, utilization, chains, hold buffers, clock tree) on the final database; `stitch` is the default stage |
 | `make signoff` | everything to GDS, then `signoff run signoff/ifu.toml --record` (figures to `runs/signoff.csv`) and the own checks on the final database |
 
