@@ -38,7 +38,9 @@ puts "route: global route, before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-global_route -start_incremental
+# the incremental global route opens only around the legaliser: opened before the repairs, it routed again each net
+# that a new buffer changed, for the parasitics of the next step, and slew repair had not reported the first step of
+# its 55,798 nets after 20 minutes (R7's first try). The global router takes the changed nets once, at its end
 set_placement_padding -global -left 1 -right 1
 # a repair that stops keeps the changes made so far, which are legalised and routed like the others
 if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
@@ -50,6 +52,7 @@ if {[catch {repair_timing -setup -setup_margin 80 -repair_tns 100} message]} {
 if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 30} message]} {
   puts "route: hold repair stopped: $message"
 }
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_connect
