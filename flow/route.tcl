@@ -38,9 +38,12 @@ puts "route: global route, before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-# the incremental global route opens only around the legaliser: opened before the repairs, it routed again each net
-# that a new buffer changed, for the parasitics of the next step, and slew repair had not reported the first step of
-# its 55,798 nets after 20 minutes (R7's first try). The global router takes the changed nets once, at its end
+# with the global route as the estimator's source, the estimator had each net that a new buffer changed routed
+# again before the next step, and slew repair had not reported the first step of its 55,798 nets after 20 minutes
+# (R7's first two tries, with and without the incremental global route open). The estimate of the unchanged nets is
+# kept, and the changed nets take placement estimates until the global router takes them once, after the legaliser
+# (on R6's global route the slew repair then took 17 seconds)
+est::set_parasitics_src placement
 set_placement_padding -global -left 1 -right 1
 # a repair that stops keeps the changes made so far, which are legalised and routed like the others
 if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
