@@ -1,0 +1,16 @@
+# global-route parasitics for the route stage's repairs, in a session of its own (called from flow/route.tcl)
+# the global router follows every net change in its session and stops it (signal 11) on a change to a net that it
+# has not routed, so the repairs and their new nets run in a session where no global route has been made
+set route_input cts.odb
+source flow/route_setup.tcl
+file mkdir $build/reports
+source flow/route_layers.tcl
+
+pin_access
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $build/reports/congestion_estimate.rpt \
+  -verbose
+estimate_parasitics -global_routing -spef_file $build/grt_estimate.spef
+puts "route: global route of the tree database, before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
