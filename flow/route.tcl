@@ -17,9 +17,10 @@ foreach corner {slow fast} {
 # until R6 the slew, setup and hold repairs ran after detailed routing, and their changed nets sent the router over
 # every net again (R6: guides for every net, 36,791 markers in its first pass). They run here instead, before the
 # global route that the detailed router follows. R6's global route read -74.7 ps of setup slack and -26.9 ps of hold
-# slack where its extracted route read -181.3 ps and -46.4 ps, so the margins take most of that gap, and the slew
-# margin is for the 1,005 pins that sign-off found over the limit on R6's route. The nets that the repairs change
-# take wire-load estimates (EST-0027)
+# slack where its extracted route read -181.3 ps and -46.4 ps, so the setup margin takes most of that gap, and the
+# slew margin is for the 1,005 pins that sign-off found over the limit on R6's route. Hold keeps the tree stage's
+# 5 ps margin: with 20 ps the repair inserted 9,001 buffers on R7's global route, which with the tree's 5,282 would
+# pass the limit of 10% of cell area. The nets that the repairs change take wire-load estimates (EST-0027)
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 set_placement_padding -global -left 1 -right 1
@@ -30,7 +31,7 @@ if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
 if {[catch {repair_timing -setup -setup_margin 80 -repair_tns 100} message]} {
   puts "route: setup repair stopped: $message"
 }
-if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 30} message]} {
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 30} message]} {
   puts "route: hold repair stopped: $message"
 }
 detailed_placement
