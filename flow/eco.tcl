@@ -68,10 +68,67 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 global_route -start_incremental
 
 # setup repair by threshold-voltage swap
-# the repair's other moves would resize cells, swap the nets on commutative pins (which the routed wires do not
-# follow) or insert cells, so they are all turned off; a repair that stops keeps the swaps made so far
-if {[catch {repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
-      -skip_buffer_removal -skip_last_gasp -setup_margin 5 -repair_tns 100} message]} {
+# each gate on a setup-violating path, from the endpoint back, takes the next faster flavour (regular to low, low to
+# super-low) until the endpoint meets the margin, unless its hold slack is under the guard. The resizer's own swap
+# move is not used: it also took cells of another outline where the same cell's faster flavour is barred (R7:
+# HB2xp67_ASAP7_75t_L to BUFx2_ASAP7_75t_SL), which the check below caught. The tree's nets keep their cells, and
+# the paths are read before any swap, since a swap frees the timer's paths (run E2: signal 11 in Path::vertex).
+# A test case may define its own vt_swap_setup before it reads this file (tests/cases/eco_bad_*.tcl)
+proc faster_master {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] - base flavour]} {
+    return NULL
+  }
+  set next [expr {$flavour eq "R" ? "L" : "SL"}]
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
+}
+if {![llength [info procs vt_swap_setup]]} {
+  proc vt_swap_setup {margin hold_guard rounds} {
+    set swaps 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+      set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 10000 -endpoint_path_count 1 \
+        -sort_by_slack]
+      if {![llength $ends]} break
+      # each path lists its pins from the endpoint back to the startpoint
+      set paths {}
+      foreach path_end $ends {
+        lappend paths [[$path_end path] pins]
+      }
+      set round_swaps 0
+      foreach pins $paths {
+        set endpoint [lindex $pins 0]
+        foreach pin $pins {
+          if {[get_property $endpoint slack_max] >= $margin} break
+          if {[get_property $pin direction] ne "output"} continue
+          set cell [get_cells -quiet -of_objects $pin]
+          if {$cell eq ""} continue
+          set inst [sta::sta_to_db_inst $cell]
+          if {[[$inst getMaster] isBlock]} continue
+          set net [[sta::sta_to_db_pin $pin] getNet]
+          if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+          set master [faster_master [$inst getMaster]]
+          if {$master eq "NULL"} continue
+          if {[get_property $pin slack_min] < $hold_guard} continue
+          # a swap that leaves the endpoint or the worst slack of the block worse is undone (R7: without this the
+          # worst slack fell from -357.7 to -585.2 ps while the TNS rose; which swaps did that was not traced)
+          set endpoint_slack [get_property $endpoint slack_max]
+          set worst [sta::worst_slack -max]
+          set before [$inst getMaster]
+          $inst swapMaster $master
+          if {[get_property $endpoint slack_max] < $endpoint_slack || [sta::worst_slack -max] < $worst} {
+            $inst swapMaster $before
+            continue
+          }
+          incr round_swaps
+        }
+      }
+      puts "eco: setup round $round, [llength $ends] endpoints under the margin, $round_swaps swaps to a faster flavour"
+      incr swaps $round_swaps
+      if {!$round_swaps} break
+    }
+    return $swaps
+  }
+}
+if {[catch {vt_swap_setup 5 15 4} message]} {
   puts "eco: setup repair stopped: $message"
 }
 

@@ -21,8 +21,9 @@ foreach corner {slow fast} {
 # slew margin is for the 1,005 pins that sign-off found over the limit on R6's route. Hold keeps the tree stage's
 # 5 ps margin: with 20 ps the repair inserted 9,001 buffers on R7's global route, which with the tree's 5,282 would
 # pass the limit of 10% of cell area. The nets that the repairs change take wire-load estimates (EST-0027)
+# the hold buffers are barred until the hold repair: open to the slew repair, it took HB1xp67 as the repeater of long
+# wires, which then drove 30 fF at 577 ps of slew on R7's worst path
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 set_placement_padding -global -left 1 -right 1
 # a repair that stops keeps the changes made so far, which are legalised and routed like the others
 if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
@@ -31,6 +32,7 @@ if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
 if {[catch {repair_timing -setup -setup_margin 80 -repair_tns 100} message]} {
   puts "route: setup repair stopped: $message"
 }
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 30} message]} {
   puts "route: hold repair stopped: $message"
 }

@@ -1,8 +1,7 @@
 # bad input for the ECO stage's swap check (scripts/eco_swap_check.sh)
 # the stage's repair is replaced by one that swaps the nets on the two inputs of a single NAND gate, as a pin swap
 # would, which the routed wires do not follow; the stage must then stop before it writes its database
-rename repair_timing flow_repair_timing
-proc repair_timing {args} {
+proc vt_swap_setup {args} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {![string match NAND2x*_ASAP7_75t_* [[$inst getMaster] getName]]} continue
@@ -16,7 +15,7 @@ proc repair_timing {args} {
     $a connect $net_b
     $b connect $net_a
     puts "eco_bad_pins: nets on [$inst getName]/A and B swapped"
-    return
+    return 1
   }
   error "eco_bad_pins: no NAND2 gate with two input nets"
 }
