@@ -62,7 +62,8 @@ check_antennas -report_file $build/reports/grt_antennas.txt
 
 # detailed route
 # the first passes clear most markers and the later ones few (R6: 27,586 after pass 0, 1,374 after pass 5 and
-# 1,073 after pass 8, passes 6 to 8 taking 32 minutes on 14 threads), so the router stops after pass 5
+# 1,073 after pass 8, passes 6 to 8 taking 32 minutes on 14 threads), so the router stops after pass 6 (R7: 958
+# markers after passes 0 to 6 in 78 minutes)
 detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
   -drc_report_iter_step 2 -droute_end_iter 6 -verbose 1
 check_antennas -report_file $build/reports/route_antennas.txt
