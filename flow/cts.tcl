@@ -473,9 +473,9 @@ dict for {name inst} $port_registers {
   dict incr added $best
   $clock_pin disconnect
   $clock_pin connect [$block findNet $best]
-  puts [format "eco: %s from %.1f to about %.1f ps off the mean, on %s" $name $offset $best_offset $best]
+  puts [format "cts: %s from %.1f to about %.1f ps off the mean, on %s" $name $offset $best_offset $best]
   incr moved
 }
-puts "eco: [dict size $port_registers] port registers, $moved moved to another leaf"
+puts "cts: [dict size $port_registers] port registers, $moved moved to another leaf"
 
 write_db $build/cts.odb
