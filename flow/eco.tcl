@@ -11,11 +11,8 @@ file mkdir $build/reports
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
-# extracted parasitics
-# the platform has one set of extraction rules, so both corners read the same file
-define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_before.spef
+# extracted parasitics, from a session of their own (flow/eco_extract.tcl), since the extractor rewrites the wires
+exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/eco_extract.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco_before.spef
 }

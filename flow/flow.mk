@@ -102,7 +102,7 @@ STAGE_SDC := constraints/func.sdc constraints/clocks.tcl constraints/derates.tcl
 CTS_INPUTS := $(FLOW_BUILD)/stitch.odb flow/cts.tcl $(STAGE_SDC)
 ROUTE_INPUTS := $(FLOW_BUILD)/cts.odb flow/route.tcl flow/route_setup.tcl flow/route_layers.tcl flow/grt_estimate.tcl \
                 $(STAGE_SDC)
-ECO_INPUTS := $(FLOW_BUILD)/route.odb flow/eco.tcl flow/route_setup.tcl $(STAGE_SDC)
+ECO_INPUTS := $(FLOW_BUILD)/route.odb flow/eco.tcl flow/eco_extract.tcl flow/route_setup.tcl $(STAGE_SDC)
 FINAL_INPUTS := $(FLOW_BUILD)/eco.odb flow/final.tcl $(STAGE_SETUP)
 VIEW_CORNERS := slow fast
 
