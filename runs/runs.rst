@@ -30,6 +30,9 @@ R5     97907ad  pair reset, grid D, ECO      detailed route  -164.1  -6,274   -6
 T1     4f2709a  placement trial, band limit  stitching       n/a     n/a      n/a    1,705     n/a      n/a
 T2     4f2709a  placement trial, grid B      stitching       n/a     n/a      n/a    618       n/a      n/a
 R6     4f2709a  grid C, no ECO, sign-off     GDS             -159.5  -14,310  -27.2  909       1,073    8,463
+E2     81eb672  ECO swap trials on R6        detailed route  -22.9   -65.9    -46.4  n/a       n/a      n/a
+R7     c3b286b  repairs before route, sign-  GDS             -102.8  -2,890   -47.7  788       958      8,554
+                off (ECO wrote rewired DB)
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -55,7 +58,13 @@ Records:
 - R6: ``r6_full_run.rst`` (sign-off slack on the extracted route without the ECO, whose route was stopped for
   memory; estimates; markers after pass 8)
 
+- E2: ``e2_eco_swap_trials.rst`` (the flow's own slack on R6's extracted route after the ECO's threshold-voltage
+  swaps; no sign-off)
+- R7: ``r7_full_run.rst`` (sign-off slack on the final database, whose wires the ECO's extraction had rewritten;
+  estimates; markers of the router after pass 6; TNS is sign-off's total of the failing endpoints in func at SS)
+
 R3 streamed the first GDS, from a route cut short at two passes. R4 is the first full run with a sign-off run in
 all four modes. R5 is the first run with the ECO in the routing session, which stopped with an error. R6 is the
-first run of the changed RTL to GDS and sign-off; its ECO repaired but its route was stopped. No clean route exists
-yet.
+first run of the changed RTL to GDS and sign-off; its ECO repaired but its route was stopped. R7 is the first run
+with the repairs before detailed routing and an ECO in the final database, but that database carries the wires as
+the ECO's extraction rewrote them. No clean route exists yet.

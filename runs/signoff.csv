@@ -3,16 +3,16 @@ ifu,bench_cycles,3731
 ifu,bench_groups_per_kcycle,1000
 ifu,bench_loop12_trained_redirects,0
 ifu,bench_redirect_latency_cycles,6
-ifu,cell_area_um2,8463.22
+ifu,cell_area_um2,8554.13
 ifu,core_area_um2,39199.4
 ifu,die_area_um2,41206.1
 ifu,excepted_endpoints,3426
 ifu,exceptions,21
-ifu,hold_slack_ns,-0.03226
+ifu,hold_slack_ns,-0.047652
 ifu,max_delays_ns,1.25
 ifu,period_ns,1.25
-ifu,power_mw,67.1033
-ifu,setup_slack_ns,-0.159505
+ifu,power_mw,67.3391
+ifu,setup_slack_ns,-0.102778
 ifu,synth_cells,46303
 ifu,timed_endpoints,110763
-ifu,wire_length_um,923602
+ifu,wire_length_um,939740

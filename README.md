@@ -7,7 +7,7 @@ pair from the one two before. The unit holds 14 SRAM macros, a two-line fill buf
 a fetch queue of 16 entries, an APB3 register block, an IEEE 1149.1 TAP and a March C- MBIST engine, and is
 implemented flat in ASAP7 as the level `ifu`.
 
-![routed layout with fill, run R6](runs/r6_route.png)
+![routed layout with fill, run R7](runs/r7_route.png)
 
 The block is **not signed off**. RTL is frozen at commit 454a89b: the outline derived from its synthesized
 area (46,240 cells, 6,747 um2 of cells and 14,085 um2 of macros at 53%) is a die of 351.648 x 117.180 um, 41,206 um2,
@@ -18,38 +18,42 @@ the four-state simulation of R4's netlists. The outline stays as frozen. On the 
 runs), coverage and mutation checks pass in R6's sign-off run, and the four-state simulation of R6's final netlist
 passes.
 
-Run R6 (commit 4f2709a) is the first full run of the changed RTL to GDS with a sign-off run in all four modes.
-Its ECO ran its repairs in the routing session, but its route took up every net again and was stopped by the kernel
-for memory in its first pass, so the final stage ran on the routed database with the ECO's net renaming alone (as
-in R4), and the misses that the ECO's repairs addressed remain in the final database. The figures below come from R6 (record `runs/r6_full_run.rst`)
-unless the row names another run; R4 (commit b4c499d) is the run of the frozen RTL. Every power, drop and timing
-figure rests on the typical-only SRAM views and is an estimate.
+Run R7 (commit c3b286b to the routed database, the ECO stage of commit 551167a) took the changed RTL to GDS with
+the repairs moved before detailed routing, an ECO made only of threshold-voltage swaps, and M7 straps within the
+deck's width, and ran sign-off in all four modes from `make signoff`. Its ECO session wrote its database after
+the extractor had rewritten every net's wires, so sign-off's routing, DRC and LVS figures for R7 rest on those
+rewritten wires (about 13,000 markers in each routing tile, against about 800 in R6); the extraction now runs in a
+session of its own, and that fix has not yet been through a full run. The make run of the own checks was stopped
+because a commit during the run changed the tree stage's script, and the own checks were run directly on R7's
+final database. The figures below come from R7 (record `runs/r7_full_run.rst`) unless the row names another run;
+R4 (commit b4c499d) is the run of the frozen RTL. Every power, drop and timing figure rests on the typical-only SRAM
+views and is an estimate.
 
 ## Targets and results
 
 | target (specification) | measured | run |
 | --- | --- | --- |
-| one group per cycle on the sustained workload (1000 per 1000 cycles) | 1000 | R6 sign-off, bench `+test=workload` |
-| redirect to first group within 8 cycles | 6 edges | R6 sign-off, bench `+test=workload` |
-| 800 MHz, setup at SS 0.63 V 100 C, 40 ps uncertainty, 5% OCV | -159.5 ps in func at SS (305 endpoints, into the bypass registers of group 3 and the target table), -155.3 ps in capture, -130.5 ps in mbist; no ECO; estimate; not met (R4: -89.6 ps) | R6 |
-| hold at SS and FF, 10 ps uncertainty | -27.2 ps in func at FF (277 endpoints), -32.3 ps in shift at SS (8 endpoints, from `scan_en`); no ECO; estimate; not met (R4: -99.7 ps) | R6 |
-| port budgets (redirect, update 600 ps; decode 500 ps; refill 550/450 ps; APB 4 ns; JTAG 8 ns) | in every mode's SDC from the mean clock arrival; sdc, constrained and exceptions pass; 47 of 947 `clk` port registers lie up to 87.2 ps from the mean at SS, against 62.5 ps | R6 |
-| four modes: func, shift, capture, mbist | one SDC each; all four timed by sign-off on the routed, extracted layout; setup misses in func, capture and mbist, hold misses in func, shift and capture | R6 |
-| about 50,000 cells | 46,240 at synthesis of the frozen RTL and 46,317 after the change, `FQ_DEPTH` 16, the top of its range; 53,411 in R6's final database | R4, R6 |
-| 3:1 outline at 53% starting utilization, fixed at RTL freeze | die 351.648 x 117.180 um (41,206 um2, 3.001:1), core 39,199 um2 at 53.1%; 57.96% placed | R6, frozen at 454a89b |
-| signal routing on M1 to M7, power from bumps on a 50 um pitch | M2 to M7 signals, M8 and M9 mesh with bump pins on a 50 um checkerboard; global route overflow 909 (R4: 447), most of it in the band below the centre macro column; detailed route 1,073 markers after pass 8; not clean | R6 |
-| SLVT at most 28% of cells | 3.7% of 53,411 cells | R6, own check |
-| hold buffers under 10% of cell area | 4,944 buffers, 360.5 um2, 4.26% | R6, own check |
-| 16 chains within 10 flip-flops, lockups at clock changes | 16 chains of 710 or 711 scan flip-flops, 4 lockup latches, in clock-leaf order; scan shift passes on every chain of the final netlist | R6, own checks |
-| no control output unknown after reset, four-state, on the final netlist | passes on R6's final netlist (956 cycles); R4's netlists of the frozen RTL failed at cycle 457 | R6, own check |
-| March C- on 14 macros, per-macro fail bit through the TAP, on the final netlist | passes in sign-off's gate simulation of the synthesized and the final netlist (24 of 24) | R6 |
-| static IR drop within 2.4% at the workload power (3% at 1.25 times) | 2.28% on VDD and 2.31% on VSS at 67.1 mW (49.3 mW of it in the macros), with the bump centres as sources; estimate; met, but on M7 straps of 1.088 um that break M7's 0.64 um maximum width (M7.W.2), so the grid must change | R6 |
-| clock tree | `clk` latency 288.4 to 432.7 ps at SS (placement estimate); clock-pin slew up to 129.3 ps at TT on 70 pins, against 60 ps; not met | R6 |
-| every crossing and asynchronous input with a listed scheme; no unlisted latch | crossings and structure pass on the final netlist | R6 |
-| netlist equal to the synthesized one and to the RTL | equiv and rtl pass on the final netlist | R6 |
-| bench, coverage, mutants | bench 17 of 17 items; coverage and mutants pass, with the same 4 survivors as before (listed in `runs/m1_mutants.rst`) | R6 sign-off |
-| slew within the 320 ps limit | 1,005 pins over at SS, worst 1,017 ps; no ECO; not met | R6 |
-| DRC and LVS clean | not clean: M4 rules at the router's last markers by the macro pins, M7.W.2 on the grid's M7 straps, and 123 shorts in LVS | R6 |
+| one group per cycle on the sustained workload (1000 per 1000 cycles) | 1000 | R7 sign-off, bench `+test=workload` |
+| redirect to first group within 8 cycles | 6 edges | R7 sign-off, bench `+test=workload` |
+| 800 MHz, setup at SS 0.63 V 100 C, 40 ps uncertainty, 5% OCV | -102.8 ps in func at SS (70 endpoints, into the address pins of group 3's high macro) and in capture (64), mbist met; after the ECO's 414 swaps (-357.7 ps before them); estimate; not met (R6: -159.5 ps) | R7 |
+| hold at SS and FF, 10 ps uncertainty | -34.6 ps in func at FF (332 endpoints), -47.7 ps in shift at SS (15, from `scan_in[6]`), -31.1 ps in mbist at FF; estimate; not met (R6: -27.2 ps) | R7 |
+| port budgets (redirect, update 600 ps; decode 500 ps; refill 550/450 ps; APB 4 ns; JTAG 8 ns) | in every mode's SDC from the mean clock arrival; sdc, constrained and exceptions pass; 63 of 947 `clk` port registers lie up to 99.1 ps from the mean at SS, against 62.5 ps | R7 |
+| four modes: func, shift, capture, mbist | one SDC each; all four timed by sign-off on the routed, extracted layout; setup misses in func and capture, hold misses in every mode | R7 |
+| about 50,000 cells | 46,240 at synthesis of the frozen RTL and 46,317 after the change, `FQ_DEPTH` 16, the top of its range; 54,574 in R7's final database | R4, R7 |
+| 3:1 outline at 53% starting utilization, fixed at RTL freeze | die 351.648 x 117.180 um (41,206 um2, 3.001:1), core 39,199 um2 at 53.1%; 58.20% placed | R7, frozen at 454a89b |
+| signal routing on M1 to M7, power from bumps on a 50 um pitch | M2 to M7 signals, M8 and M9 mesh with bump pins on a 50 um checkerboard; global route overflow 788 after the repairs (R6: 909); the router left 958 markers after pass 6; not clean | R7 |
+| SLVT at most 28% of cells | 4.4% of 54,574 cells | R7, own check |
+| hold buffers under 10% of cell area | 5,948 buffers, 430.4 um2, 5.03% | R7, own check |
+| 16 chains within 10 flip-flops, lockups at clock changes | 16 chains of 710 or 711 scan flip-flops, 4 lockup latches, in clock-leaf order; scan shift passes on every chain of the final netlist | R7, own checks |
+| no control output unknown after reset, four-state, on the final netlist | passes on R7's final netlist (956 cycles) | R7, own check |
+| March C- on 14 macros, per-macro fail bit through the TAP, on the final netlist | passes in sign-off's gate simulation of the synthesized and the final netlist (24 of 24) | R7 |
+| static IR drop within 2.4% at the workload power (3% at 1.25 times) | 2.23% on VDD and 2.14% on VSS at 67.3 mW (49.4 mW of it in the macros), with the bump centres as sources, on M7 straps of 0.576 um every 5.4 um, within M7's width rule; estimate; met | R7 |
+| clock tree | `clk` latency 315.7 to 458.4 ps at SS (placement estimate); clock-pin slew up to 103.3 ps at TT on 57 pins (worst `u_core_reset.sync_stage2`), against 60 ps; not met | R7 |
+| every crossing and asynchronous input with a listed scheme; no unlisted latch | crossings and structure pass on the final netlist | R7 |
+| netlist equal to the synthesized one and to the RTL | equiv and rtl pass on the final netlist | R7 |
+| bench, coverage, mutants | bench 17 of 17 items; coverage (97.6% of lines, 94.3% of branches) and mutants pass, with the same 4 survivors as before (listed in `runs/m1_mutants.rst`) | R7 sign-off |
+| slew within the 320 ps limit | 586 pins over at SS, worst 844.7 ps; 63 pins over the capacitance limit (hold buffers placed as wire repeaters by slew repair, now barred); 67 input ports with no buffer before their logic; not met (R6: 1,005 pins, 100 ports) | R7 |
+| DRC and LVS clean | not clean: on R7's rewritten wires V1.M2.EN.2 18,383, M3.S.6 2,124 and others, 111 shorts in LVS and 16 wires missing from the GDS; no M7.W.2 marker on the new M7 straps (R6: 61) | R7 |
 
 ## What is closed and what is open
 
@@ -58,12 +62,12 @@ Closed: the specification and review table (`doc/`), protocol models of the refi
 for all four modes (`constraints/`), and the flow through placement, scan stitching, the clock tree and detailed
 routing (`flow/`), with the floorplan that removed the centre-column overflow (study P5, review row R1-1).
 
-Open: the ECO, whose repairs now run in the routing session but whose detailed route takes up every net again
-there as in a new session (runs E1, R6), the router markers and the shorts they leave, the placement below the
-centre macro column that doubled global-route overflow after the RTL change (runs T1, T2), the setup, hold and
-slew misses that the ECO is to repair, clock-pin slew and port-register skew, and a power grid that meets the drop
-limit with legal M7 straps. Every known miss is in `signoff/pending`; the mutation survivors and other known
-weaknesses are in `runs/m1_mutants.rst`. Every run and its record is listed in `runs/runs.rst`.
+Open: a full run with the ECO's extraction in its own session, so that the final database keeps the routed wires
+(run R8, from commit 551167a's route stage, was routing when these figures were taken), the router markers by the
+macro pins and the shorts they leave, the setup, hold and slew misses, buffers on the input ports, clock-pin slew
+and port-register skew, and a run of `make signoff` from a clean checkout in one piece. Every known miss is in
+`signoff/pending`; the mutation survivors and other known weaknesses are in `runs/m1_mutants.rst`. Every run and its
+record is listed in `runs/runs.rst`.
 
 ## Building
 
