@@ -82,6 +82,16 @@ passes only if the stage stops on that change without writing its database. On R
     Error: eco_bad_pins.tcl, 23 eco: the nets on the pins of _45452_ changed
     eco_swap_check: eco_bad_pins pass, the stage stopped on the bad change
 
+With the cases of commit 551167a, which replace the stage's own swap procedure, the same script on R7's routed
+database (stage of commit 2e6bbb1, 3 threads)::
+
+    eco_bad_swap: hold10782 given BUFx4_ASAP7_75t_R
+    Error: eco_bad_swap.tcl, 16 eco: hold10782 changed from BUFx2_ASAP7_75t_R to BUFx4_ASAP7_75t_R, whose outline or pins differ
+    eco_swap_check: eco_bad_swap pass, the stage stopped on the bad change
+    eco_bad_pins: nets on _45452_/A and B swapped
+    Error: eco_bad_pins.tcl, 22 eco: the nets on the pins of _45452_ changed
+    eco_swap_check: eco_bad_pins pass, the stage stopped on the bad change
+
 On a database without wires (R6's stitched one) the stage stopped earlier, where it reads the extracted
 parasitics, and the script failed, as it should::
 

@@ -1,11 +1,13 @@
 R7: repairs before detailed routing, ECO by threshold-voltage swap, M7 within the deck
 =====================================================================================
 
-Run R7 took commit c3b286b from the floorplan through the tree, the route stage with its repairs, detailed routing,
-the ECO, the final stage and sign-off in all four modes, on 14 threads (sign-off on 8 jobs); the synthesized
-netlist of R5 and R6 was reused (same RTL and synthesis inputs, equal content stamp). The stages ran under make:
-``make route`` to the routed database, then ``make signoff`` from the routed database to the sign-off run and the
-own checks, with no stage run by hand. Its changes against R6:
+Run R7 took commit c3b286b from the floorplan through the tree and the route stage with its repairs and detailed
+routing, then the ECO stage of commit 551167a, the final stage and sign-off in all four modes, on 14 threads
+(sign-off on 8 jobs); the synthesized netlist of R5 and R6 was reused (same RTL and synthesis inputs, equal content
+stamp). Every stage up to sign-off ran under make: ``make route`` (the route stage restarted three times, below),
+then ``make signoff`` (run three times: the ECO stopped once on its swap check, and was stopped once for its result, below). The own checks ran directly, as the
+last section says. Run R7b then took R7's routed database through the ECO of commit 2e6bbb1, the final stage and
+sign-off again, by hand (its own section below). R7's changes against R6:
 
 - Grid: M7 straps of 0.576 um every 5.4 um (R6: 1.088 um every 10.8 um, which broke M7.W.2's 0.64 um maximum
   width); each rail keeps 0.107 um of M7 per um of strip (R6: 0.101).
@@ -221,8 +223,47 @@ database. The own checks were then run directly on R7's final database by the sa
 - clock tree: a tree on every clock; ``clk`` latency 315.7 to 458.4 ps at the slow corner (placement estimate; R6:
   288.4 to 432.7 ps).
 
+R7b: the ECO again, with its extraction apart
+--------------------------------------------
+
+Run R7b took R7's routed database through the ECO stage of commit 2e6bbb1 (extraction in a session of its own), the
+final stage and both timing views, by hand in a build folder of its own (``flow/eco.tcl`` and ``flow/final.tcl``
+called directly, 4 and 7 threads), and ran ``signoff run signoff/ifu.toml -j 7`` on it without ``--record``. The ECO
+made the same 414 swaps with the same result (-357.73 to -102.78 ps, TNS -69,124.3 to -3,508.6 ps), and a dump of
+every net's wire record found the ECO's database equal to the routed one on all 56,297 nets.
+
+Sign-off read R7b's final database, GDS and netlists in all four modes in 43 minutes (7 jobs; R8's routing beside
+it until the kernel stopped R8)::
+
+    SIGNOFF OPEN ifu (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+
+Timing, slew, capacitance, clocks, power (67.3 mW) and drop (2.23% and 2.14%) read as in R7, to the figures above.
+``record`` passed (19 of 19 against ``runs/signoff.csv``, which R7's run had written). Routing, DRC and LVS now
+describe the routed wires:
+
+===========  ===================================================  ===================================================
+check        R7b                                                  R7 (rewritten wires)
+===========  ===================================================  ===================================================
+routing      29 of 33 items fail, 944 markers in sign-off's       40 of 44 fail, about 13,000 markers a tile
+             count (R6: 1,071), all by the macro pins near x
+             137 to 143 um and 107 to 111 um; 318 shorts
+drc          M4 may not bend 66, M4.S.1 40, M4.S.2 28, M5.S.2 8,  V1.M2.EN.2 18,383, M3.S.6 2,124 and others, 16
+             M6.S.2 4, V4 6, V5 2, V6 1; no M7.W.2               database wires missing from the GDS
+lvs          112 shorts, VDD to VSS among them                    111 shorts and the 16 missing wires
+===========  ===================================================  ===================================================
+
+The own checks on R7b's final database read as on R7's (same cells and netlist): scan shift on all 16 chains, the
+four-state simulation (956 cycles), SLVT 4.4%, utilization 58.20%, 16 chains and 4 lockups, hold buffers 5.03%,
+and a tree on every clock.
+
 Noticed and left alone
 ----------------------
 
+- Run R8 (commit 551167a's route stage, with the hold buffers barred from slew repair; 8 threads, from the
+  floorplan, since the stage stamps name their build folder and so differ between folders) was routing beside R7b's
+  sign-off and was stopped by the kernel for memory in its second detailed-route pass (31.4 GB resident); it had
+  oom_score_adj 1000 so that the sign-off would be spared. Its repairs on the global route inserted 332 slew buffers
+  and 421 hold buffers (R7: 329 and 419). A route and a sign-off run do not fit in the machine's 47 GB together.
 - The tree stage's port-register lines carried the prefix ``eco:``, left from the ECO stage where they were; a later
   commit gives them the prefix ``cts:``.

@@ -33,6 +33,8 @@ R6     4f2709a  grid C, no ECO, sign-off     GDS             -159.5  -14,310  -2
 E2     81eb672  ECO swap trials on R6        detailed route  -22.9   -65.9    -46.4  n/a       n/a      n/a
 R7     c3b286b  repairs before route, sign-  GDS             -102.8  -2,890   -47.7  788       958      8,554
                 off (ECO wrote rewired DB)
+R7b    2e6bbb1  R7's route, ECO fixed,       GDS             -102.8  -2,890   -47.7  788       944      8,554
+                sign-off
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -62,9 +64,11 @@ Records:
   swaps; no sign-off)
 - R7: ``r7_full_run.rst`` (sign-off slack on the final database, whose wires the ECO's extraction had rewritten;
   estimates; markers of the router after pass 6; TNS is sign-off's total of the failing endpoints in func at SS)
+- R7b: ``r7_full_run.rst`` (R7's routed database through the ECO of commit 2e6bbb1 and the final stage by hand;
+  sign-off slack; markers in sign-off's routing check)
 
 R3 streamed the first GDS, from a route cut short at two passes. R4 is the first full run with a sign-off run in
 all four modes. R5 is the first run with the ECO in the routing session, which stopped with an error. R6 is the
 first run of the changed RTL to GDS and sign-off; its ECO repaired but its route was stopped. R7 is the first run
 with the repairs before detailed routing and an ECO in the final database, but that database carries the wires as
-the ECO's extraction rewrote them. No clean route exists yet.
+the ECO's extraction rewrote them; R7b is the same route with the ECO's extraction apart. No clean route exists yet.

@@ -7,7 +7,7 @@ pair from the one two before. The unit holds 14 SRAM macros, a two-line fill buf
 a fetch queue of 16 entries, an APB3 register block, an IEEE 1149.1 TAP and a March C- MBIST engine, and is
 implemented flat in ASAP7 as the level `ifu`.
 
-![routed layout with fill, run R7](runs/r7_route.png)
+![routed layout with fill, run R7b](runs/r7_route.png)
 
 The block is **not signed off**. RTL is frozen at commit 454a89b: the outline derived from its synthesized
 area (46,240 cells, 6,747 um2 of cells and 14,085 um2 of macros at 53%) is a die of 351.648 x 117.180 um, 41,206 um2,
@@ -20,14 +20,13 @@ passes.
 
 Run R7 (commit c3b286b to the routed database, the ECO stage of commit 551167a) took the changed RTL to GDS with
 the repairs moved before detailed routing, an ECO made only of threshold-voltage swaps, and M7 straps within the
-deck's width, and ran sign-off in all four modes from `make signoff`. Its ECO session wrote its database after
-the extractor had rewritten every net's wires, so sign-off's routing, DRC and LVS figures for R7 rest on those
-rewritten wires (about 13,000 markers in each routing tile, against about 800 in R6); the extraction now runs in a
-session of its own, and that fix has not yet been through a full run. The make run of the own checks was stopped
-because a commit during the run changed the tree stage's script, and the own checks were run directly on R7's
-final database. The figures below come from R7 (record `runs/r7_full_run.rst`) unless the row names another run;
-R4 (commit b4c499d) is the run of the frozen RTL. Every power, drop and timing figure rests on the typical-only SRAM
-views and is an estimate.
+deck's width, and ran sign-off in all four modes from `make signoff`. Its ECO session wrote its database after the
+extractor had rewritten every net's wires, so run R7b took R7's routed database through the fixed ECO (commit
+2e6bbb1, extraction in a session of its own), the final stage and sign-off again, by hand: "SIGNOFF OPEN ifu (not
+signed off): 23 passed; open: routing, drc, lvs, slack, clocks, electrical". The own checks were run directly on
+both final databases. The figures below come from R7 and R7b (record `runs/r7_full_run.rst`; timing, power, drop
+and cell figures are the same in both) unless the row names another run; R4 (commit b4c499d) is the run of the
+frozen RTL. Every power, drop and timing figure rests on the typical-only SRAM views and is an estimate.
 
 ## Targets and results
 
@@ -41,7 +40,7 @@ views and is an estimate.
 | four modes: func, shift, capture, mbist | one SDC each; all four timed by sign-off on the routed, extracted layout; setup misses in func and capture, hold misses in every mode | R7 |
 | about 50,000 cells | 46,240 at synthesis of the frozen RTL and 46,317 after the change, `FQ_DEPTH` 16, the top of its range; 54,574 in R7's final database | R4, R7 |
 | 3:1 outline at 53% starting utilization, fixed at RTL freeze | die 351.648 x 117.180 um (41,206 um2, 3.001:1), core 39,199 um2 at 53.1%; 58.20% placed | R7, frozen at 454a89b |
-| signal routing on M1 to M7, power from bumps on a 50 um pitch | M2 to M7 signals, M8 and M9 mesh with bump pins on a 50 um checkerboard; global route overflow 788 after the repairs (R6: 909); the router left 958 markers after pass 6; not clean | R7 |
+| signal routing on M1 to M7, power from bumps on a 50 um pitch | M2 to M7 signals, M8 and M9 mesh with bump pins on a 50 um checkerboard; global route overflow 788 after the repairs (R6: 909); the router left 958 markers after pass 6, 944 in sign-off's count, by the macro pins; not clean | R7, R7b |
 | SLVT at most 28% of cells | 4.4% of 54,574 cells | R7, own check |
 | hold buffers under 10% of cell area | 5,948 buffers, 430.4 um2, 5.03% | R7, own check |
 | 16 chains within 10 flip-flops, lockups at clock changes | 16 chains of 710 or 711 scan flip-flops, 4 lockup latches, in clock-leaf order; scan shift passes on every chain of the final netlist | R7, own checks |
@@ -53,7 +52,7 @@ views and is an estimate.
 | netlist equal to the synthesized one and to the RTL | equiv and rtl pass on the final netlist | R7 |
 | bench, coverage, mutants | bench 17 of 17 items; coverage (97.6% of lines, 94.3% of branches) and mutants pass, with the same 4 survivors as before (listed in `runs/m1_mutants.rst`) | R7 sign-off |
 | slew within the 320 ps limit | 586 pins over at SS, worst 844.7 ps; 63 pins over the capacitance limit (hold buffers placed as wire repeaters by slew repair, now barred); 67 input ports with no buffer before their logic; not met (R6: 1,005 pins, 100 ports) | R7 |
-| DRC and LVS clean | not clean: on R7's rewritten wires V1.M2.EN.2 18,383, M3.S.6 2,124 and others, 111 shorts in LVS and 16 wires missing from the GDS; no M7.W.2 marker on the new M7 straps (R6: 61) | R7 |
+| DRC and LVS clean | not clean: M4 and V4 to V6 spacing rules at the router's markers by the macro pins (M4 may not bend 66, M4.S.1 40, M4.S.2 28 and others), 112 shorts in LVS; no M7.W.2 marker on the new M7 straps (R6: 61) | R7b |
 
 ## What is closed and what is open
 
@@ -62,8 +61,8 @@ Closed: the specification and review table (`doc/`), protocol models of the refi
 for all four modes (`constraints/`), and the flow through placement, scan stitching, the clock tree and detailed
 routing (`flow/`), with the floorplan that removed the centre-column overflow (study P5, review row R1-1).
 
-Open: a full run with the ECO's extraction in its own session, so that the final database keeps the routed wires
-(run R8, from commit 551167a's route stage, was routing when these figures were taken), the router markers by the
+Open: a full make run with the ECO's extraction in its own session and the hold buffers barred from slew repair
+(commits 2e6bbb1 and 551167a; run R8 with the latter was stopped for memory in detailed routing), the router markers by the
 macro pins and the shorts they leave, the setup, hold and slew misses, buffers on the input ports, clock-pin slew
 and port-register skew, and a run of `make signoff` from a clean checkout in one piece. Every known miss is in
 `signoff/pending`; the mutation survivors and other known weaknesses are in `runs/m1_mutants.rst`. Every run and its
