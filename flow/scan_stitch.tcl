@@ -224,6 +224,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # the scan ports are all on the east edge, so the first and last link of a western chain spans most of the strip and
 # needs buffers
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+# port buffers
+# every data port gets a buffer of its own beside its pin, so that the block's port timing and load do not depend on
+# the logic behind it; this runs after stitching, since the scan ports only have loads and drivers from here on
+# scan_in is held low by case analysis in func, which buffer_ports would skip
+unset_case_analysis [get_ports scan_in*]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 detailed_placement
 estimate_parasitics -placement
 repair_design
