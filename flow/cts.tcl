@@ -163,7 +163,9 @@ foreach net [$block getNets] {
 puts "cts: $split_leaves wide leaves split, $leaf_copies leaf buffers added"
 
 # macro clock pins on the register tree
-# each macro joins the leaf net whose buffer is nearest its clock pin and drives ungated registers
+# each macro gets a copy of the leaf buffer nearest its clock pin that drives ungated registers, fed from that leaf
+# buffer's input and set beside the pin. A macro clock pin loads 25 fF, and on a shared leaf net it slowed the edge at
+# every register of that leaf (R7: 57 clock pins over the 60 ps slew limit, all on leaves that carried a macro)
 set leaves {}
 set queue [list [$clock_net getName]]
 while {[llength $queue]} {
@@ -203,8 +205,17 @@ foreach pin $macro_pins {
       set best $net
     }
   }
-  $pin connect $best
-  puts [format "cts: %s clk on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set macro [[$pin getInst] getName]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_[string map {. _} $macro]"]
+  $buffer setLocation [expr {[$box xMin] - round(3.0 * $dbu)}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set macro_net [odb::dbNet_create $block "clknet_macro_[string map {. _} $macro]"]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $macro_net
+  $pin connect $macro_net
+  puts [format "cts: %s clk from its own copy of %s, %.1f um away" $macro [$leaf_buffer getName] \
     [expr {$distance / double($dbu)}]]
 }
 
