@@ -35,6 +35,12 @@ R7     c3b286b  repairs before route, sign-  GDS             -102.8  -2,890   -4
                 off (ECO wrote rewired DB)
 R7b    2e6bbb1  R7's route, ECO fixed,       GDS             -102.8  -2,890   -47.7  788       944      8,554
                 sign-off
+T3     58923cb  anchor trial, crossbar and   global route    n/a     n/a      n/a    1,071     n/a      n/a
+                group registers
+T4     58923cb  anchor trial, group          global route    n/a     n/a      n/a    922       n/a      n/a
+                registers
+R9     58923cb  make signoff, clean clone,   GDS             +6.4    0        -39.4  966       964      8,617
+                port, macro clock buffers
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -66,9 +72,13 @@ Records:
   estimates; markers of the router after pass 6; TNS is sign-off's total of the failing endpoints in func at SS)
 - R7b: ``r7_full_run.rst`` (R7's routed database through the ECO of commit 2e6bbb1 and the final stage by hand;
   sign-off slack; markers in sign-off's routing check)
+- T3 and T4: ``r9_full_run.rst`` (global-route overflow of the estimate session before repair; each trial a local
+  change to the placement stage of commit 58923cb, not committed)
+- R9: ``r9_full_run.rst`` (sign-off slack on the final database; markers of the router after pass 6)
 
 R3 streamed the first GDS, from a route cut short at two passes. R4 is the first full run with a sign-off run in
 all four modes. R5 is the first run with the ECO in the routing session, which stopped with an error. R6 is the
 first run of the changed RTL to GDS and sign-off; its ECO repaired but its route was stopped. R7 is the first run
 with the repairs before detailed routing and an ECO in the final database, but that database carries the wires as
-the ECO's extraction rewrote them; R7b is the same route with the ECO's extraction apart. No clean route exists yet.
+the ECO's extraction rewrote them; R7b is the same route with the ECO's extraction apart. R9 is the first run of ``make signoff`` from a clean clone
+in one piece, and the first to meet setup in every mode. No clean route exists yet.
