@@ -59,10 +59,15 @@ overflow is highest in the same bins. R7's records put these markers "by the mac
 channel mouth, beside the low macro's pins, but not for the centre band, where no macro pin lies.
 
 The ECO extracted the route and read -112.6 ps of setup (func, both corners) before its swaps. Its loop made 67
-swaps in one round (66 cells) and stopped, and the session then reported -1,543.7 ps and a TNS of -51,426 ps. A new
-session reading the ECO's database with the same extracted parasitics read +6.4 ps, and sign-off agrees with that
-figure. The cause of the session's wrong figure was not traced. Because the loop's undo rests on the same session's
-timing, its choices may have been made on wrong slacks. This is listed as a weakness of the stage.
+swaps in one round (66 cells), and its second round found no endpoint under the 5 ps margin, so it stopped. The
+session's report after the swap checks and the database write then read -1,543.7 ps and a TNS of -51,426 ps, while
+its own report groups showed no failing setup path. A new session reading the ECO's database with the same
+extracted parasitics read +6.4 ps, as the loop's last round implies, and sign-off agrees. Two trials on R9's routed
+database, not committed, narrowed it down. A copy of the loop with ``replace_cell`` in place of the database's
+master swap made the same 67 swaps and printed the same wrong figure. A copy that printed the worst slack after
+every accepted swap stopped with signal 11 before its first line. The wrong figure therefore arises after the loop,
+in the swap checks, the net-name pass or the database write, but the cause was not traced. The stage's after-swap
+report is not to be trusted until it is read in a session of its own.
 
 Sign-off
 --------
@@ -120,6 +125,10 @@ Run by ``make signoff`` on the final database:
 - chains: 16 chains of 710 or 711, spread 1, 4 lockup latches, no synchronizer first stage on a chain;
 - hold buffers: 5,325, 388.2 of 8,617.0 um2 of cells (4.50%, limit 10%);
 - clock tree: a tree on every clock; ``clk`` latency 315.7 to 468.2 ps at the slow corner (placement estimate).
+
+The ECO's swap check (``scripts/eco_swap_check.sh``, run directly on R9's routed database, 4 threads) stopped the
+stage on both bad inputs: the resized buffer (``input10804``, BUFx2 to BUFx4) and the swapped gate inputs
+(``_45452_``), each time before the stage wrote its database.
 
 T3 and T4: anchor trials at global route
 ----------------------------------------

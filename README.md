@@ -63,7 +63,7 @@ Open: the router's markers at the anchored register blocks of group 1's channel 
 and the shorts they leave (the band below the macros carries all the traffic between the two halves of the strip),
 the hold misses, which the ECO cannot repair without new wires, the slew misses on long routed nets, one clock
 leaf that spans two macros, and port-register skew. The ECO session's own report after its swaps disagrees with a
-fresh session on the same database, and its swap choices rest on that session's timing. Every known miss is in
+fresh session on the same database, which agrees with sign-off. Every known miss is in
 `signoff/pending`; the mutation survivors and other known weaknesses are in `runs/m1_mutants.rst`. Every run and its
 record is listed in `runs/runs.rst`.
 
