@@ -65,9 +65,13 @@ its own report groups showed no failing setup path. A new session reading the EC
 extracted parasitics read +6.4 ps, as the loop's last round implies, and sign-off agrees. Two trials on R9's routed
 database, not committed, narrowed it down. A copy of the loop with ``replace_cell`` in place of the database's
 master swap made the same 67 swaps and printed the same wrong figure. A copy that printed the worst slack after
-every accepted swap stopped with signal 11 before its first line. The wrong figure therefore arises after the loop,
-in the swap checks, the net-name pass or the database write, but the cause was not traced. The stage's after-swap
-report is not to be trusted until it is read in a session of its own.
+every accepted swap stopped with signal 11 before its first line. A third printed the worst slack at each step after
+the loop: -1,543.7 ps already at the loop's end, and unchanged through the swap checks and the database write. So
+the timer's worst slack went wrong inside the loop, while its path search still found every endpoint over the
+margin. From the swap at which that happened, the loop's guard on the block's worst slack compared against the
+wrong figure, and only its guard on each endpoint's own slack held. The cause in the timer was not traced. The
+stage's worst-slack guard and its after-swap report are not to be trusted until they are read another way, for
+example from the path search or in a session of its own.
 
 Sign-off
 --------
