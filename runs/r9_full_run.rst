@@ -155,7 +155,9 @@ T4     group registers from the macros' bottom edge only   922       (120,0) 182
 
 Raising the group registers cleared most of the overflow at group 1's channel mouth, but the traffic moved into
 the band below the centre column, and setup before repair fell to -102.4 ps (R9: -69.2 ps). A taller crossbar
-block made that band worse. Neither trial was taken further. The band below the macros is the only path under
+block made that band worse. In R9's route guides, 1,115 nets cross the centre column's midline (x 158 um) below
+y 30 um, 492 of them with a guide on M4 there, 353 on M6 and 332 on M2. 476 of them lie wholly between x 120 and
+200 um, 313 reach west of x 120 um, 207 east of x 200 um and 119 both. Neither trial was taken further. The band below the macros is the only path under
 them from the west half to the east half of the strip, and a floorplan change there is still to be studied.
 
 Noticed and left alone
