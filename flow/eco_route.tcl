@@ -5,10 +5,9 @@ read_db $build/eco_placed.odb
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # incremental detailed route
-# the router reads every net that kept its wires as routed, and its passes 0 to 2 route only the nets without wires,
-# which the global route's incremental end cleared. Later passes would take up every worker with a marker, and the
-# route stage leaves hundreds of those (R9: 964), so the router stops after pass 2
+# passes 0 to 2 route only the nets without wires, which the incremental global route end cleared, and the later
+# passes take up only the workers with a marker, so the router runs until it converges as in the route stage
 detailed_route -output_drc $build/reports/eco_route_drc.rpt -output_maze $build/reports/eco_route_maze.log \
-  -droute_end_iter 2 -verbose 1
+  -drc_report_iter_step 4 -verbose 1
 check_antennas -report_file $build/reports/eco_antennas.txt
 write_db $build/eco_routed.odb
