@@ -3,7 +3,8 @@ Runs
 
 Every run that decided something, failed ones included. Slack is in ps at the slow corner in the ``func`` mode
 unless the record says otherwise. Placement slack uses ideal clocks and placement parasitics, so it is an estimate.
-Area is standard-cell area without the 14,085 um2 of macros.
+Area is standard-cell area without the 14,085 um2 of macros. The runs behind the flow's settings are noted by stage
+in ``flow_notes.rst``.
 
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 run    commit   what                         stage reached   WNS     TNS      hold   overflow  DRC      area (um2)

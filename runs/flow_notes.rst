@@ -1,0 +1,127 @@
+Flow notes: why the flow is as it is
+====================================
+
+Several settings and steps of the flow were chosen because a run showed a fault. The scripts give a short reason
+beside each of them, and this record keeps the runs and figures behind those reasons, by stage. The runs themselves
+are listed in ``runs.rst``. The synthesis, scan insertion, final-stage, view and check scripts have no notes here.
+
+Floorplan and power grid
+------------------------
+
+Each bump feeds one M9 strap at a point. With M8 and M9 pairs of 1.6 um every 25 um the centre channel dropped 4.2%
+in R3, and with pairs every 10 um it dropped 3.7% in R4. Study I1 read 2.8% on the R3 placement for the mesh that
+``flow/pdn.tcl`` now builds, pairs of 2 um with seven to the bump pitch.
+
+The M5 straps of ``flow/pdn.tcl`` stay at 0.12 um. R5's straps of 0.216 um were suspected of doubling the
+global-route overflow under the centre macro column (917 against R4's 447). R6 overflowed by 909 without them,
+however, and runs T1 and T2 showed that the increase was already there after placement.
+
+The M7 straps of ``flow/pdn.tcl`` are 0.576 um wide every 5.4 um. Grid C's straps of 1.088 um every 10.8 um took the
+drop from 2.77% to 2.66% in study I1, and sign-off read 2.31% on R6, but they broke rule M7.W.2, which allows M7 at
+most 0.64 um wide (61 markers on R6). The present straps give each rail 0.107 um of M7 per um of strip against grid
+C's 0.101, and twice the vias to M6 and M8. They take a third of M7's tracks, where grid C took a quarter.
+
+Placement
+---------
+
+In R9 the anchored blocks at the channel mouths and below the centre column held 958 of the run's 964 router
+markers. ``flow/place.tcl`` now holds each bit's read slice in its channel at a height of its own over the macros,
+with its port B gate in the south band.
+
+Scan
+----
+
+The tree and route stages time the functional mode, while scan shift clocks ``clk`` and ``pclk`` in phase, where
+the APB request registers meet the core registers with no hold margin. R3 showed -225 ps over 214 endpoints there in
+shift. ``flow/cts.tcl`` and ``flow/route_setup.tcl`` therefore take off the functional mode's hold exceptions between
+the two clocks.
+
+The functional mode holds ``scan_in`` low and gives it no delay, so the stages saw no hold check on it, and scan shift
+missed hold from ``scan_in`` by 53 ps in R4. ``flow/cts.tcl`` and ``flow/route_setup.tcl`` now take shift's minimum
+input delay for ``scan_in``.
+
+Clock tree
+----------
+
+The sink clustering of the tree builder does not see the macros. In R9, ``clknet_leaf_64`` had sinks in the channels
+of groups 0 and 1 and 83.7 ps of clock slew at TT, where the placement estimate gave 37 ps. ``flow/cts.tcl`` therefore
+groups the sinks of each leaf by region. A trial of the stage gave 64.7 ps at TT on its global route at the bypass
+registers of the second target-table macro, whose leaf buffer sat on the far side of that macro, so a leaf buffer cut
+off from the only region of its leaf is moved into it.
+
+A region that spans more than 60 um is cut at its widest gap. R5 cut at 40 um, where the cut took 235 leaves and
+added 354 buffers.
+
+A macro clock pin loads 25 fF, and on a shared leaf net it slowed the edge at every register of that leaf. R7 had 57
+clock pins over the 60 ps slew limit, all on leaves that carried a macro. Each macro now gets its own copy of a leaf
+buffer in ``flow/cts.tcl``.
+
+In R9 the update port's registers on ``clknet_leaf_69`` were 51 ps late on the placement estimate and 90 ps late at
+sign-off, behind 67 ps of wire that runs back along the bank groups. ``flow/cts.tcl`` now moves each group of port
+registers that clocks more than 25 ps from the mean to an inner net of its tree that brings it nearer the mean.
+
+Route
+-----
+
+Until R6 the slew, setup and hold repairs ran after detailed routing, and their changed nets sent the router over
+every net again. R6 had guides for every net and 36,791 markers in its first pass. ``flow/route.tcl`` now runs the
+repairs before the global route that the detailed router follows.
+
+R6's global route read -74.7 ps of setup slack and -26.9 ps of hold slack, where its extracted route read -181.3 ps
+and -46.4 ps. The setup margin of ``flow/route.tcl`` takes most of that gap. Its slew margin is for the 1,005 pins
+that sign-off found over the limit on R6's route.
+
+R9's extracted route read up to 44 ps less hold slack than its global route. A hold margin of 20 ps already inserted
+9,001 buffers on R7's global route, which with the tree's 5,282 would pass the limit of 10% of cell area. The route
+stage therefore keeps the tree stage's 5 ps margin, and the rest of the gap is repaired in the ECO stage on the
+extracted route, in every mode.
+
+When the hold buffers were open to the slew repair, it took HB1xp67 as the repeater of long wires, which then drove
+30 fF at 577 ps of slew on R7's worst path. ``flow/route.tcl`` bars the hold buffers until the hold repair.
+
+R7's first tries ran the repairs in a session with a global route, where the router follows every net change. When
+the estimate came from that route, the repairs had each changed net routed again before their next step, and the
+slew repair had not reported its first step of 55,798 nets after 20 minutes. When it did not, they stopped the
+session in the legaliser with signal 11 in the router's dirty-net callback, on the nets that they had added. The
+estimate now comes from a session of its own (``flow/grt_estimate.tcl``).
+
+R9's global route had an overflow of 966, and 964 markers remained after pass 6 of the detailed route. A global route
+that overflows leaves shorts that no number of passes removes, so ``flow/route.tcl`` stops before the detailed route
+unless the global route fits.
+
+In R5 a repair after a net change stopped with EST-0104, because an estimate made in the route session had left the
+estimator tracking net changes. The report on the global route runs in a session of its own
+(``flow/grt_report.tcl``).
+
+ECO
+---
+
+In R4 to R6 the slew and setup repairs that insert or resize cells ran in the ECO stage, and their changed nets sent
+the router over every net again. They now run on the global route in ``flow/route.tcl``, and ``flow/eco.tcl`` repairs
+setup by threshold-voltage swaps alone.
+
+On R6's routed database, with no global-router state loaded, the ECO session stopped on the first swap with signal 11
+in the router's dirty-net callback. ``flow/eco.tcl`` starts an incremental global route first, which loads that state
+from the routed database's guides in seconds.
+
+In R7 the resizer's own swap move also took cells of another outline where the same cell's faster flavour is barred
+(``HB2xp67_ASAP7_75t_L`` to ``BUFx2_ASAP7_75t_SL``), which the outline check of ``flow/eco.tcl`` caught. The stage
+uses its own swap loop instead.
+
+Run E2 stopped with signal 11 in ``Path::vertex``, since a swap frees the timer's paths. The swap loop of
+``flow/eco.tcl`` reads its paths before any swap.
+
+In R7, without undoing a swap that leaves the endpoint or the worst path worse, the worst slack fell from -357.7 to
+-585.2 ps while the TNS rose. Which swaps did that was not traced.
+
+On R9's route the timer's own worst slack fell to -1,543.7 ps inside the swap loop while no path was under the
+margin, and its total also went wrong while its path search did not. ``flow/eco.tcl`` reads the worst slack from the
+worst path, and ``flow/eco_setup.tcl`` reads every figure that the stage decides on or reports from paths.
+
+The ECO's global route keeps the congestion of R9's route, and without ``-allow_congestion`` its incremental end
+would take up every net through a congested cell. ``flow/eco.tcl`` therefore passes that option.
+
+In R7 the extractor rewrote the wires of every net it read. All but 3 of 56,297 nets had other wire records after it,
+and sign-off found about 13,000 markers in each routing tile of that final database, against about 800 in R6's, most
+of them minimum area and corner spacing. The extraction now runs in a session of its own that writes no database
+(``flow/eco_extract.tcl``).
