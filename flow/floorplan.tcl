@@ -27,8 +27,8 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# frozen with the RTL: the synthesized area at freeze (6,700 um2 of cells and 14,085 um2 of macros) over 53% sets the
-# core, the die is three times as wide as it is tall, and the margin keeps the pins clear of the grid
+# fixed at RTL freeze from 6,700 um2 of cells and 14,085 um2 of macros at 53%, with the die three times as wide as it
+# is tall and a margin that keeps the pins clear of the grid
 set margin 2.16
 set site_width 0.054
 set core_width 347.328

@@ -27,10 +27,9 @@ for {set y [expr {$centre_y - $bump_pitch * floor($centre_y / $bump_pitch)}]} {$
 }
 
 # mesh pitch and offsets
-# M8 and M9 run in VDD and VSS pairs of the widest strap they allow (2 um), seven pairs to the bump pitch, one pair
-# centred on each bump row and column. Each bump feeds one M9 strap at a point, and with pairs of 1.6 um every 25 um
-# the centre channel dropped 4.2% (R3) and with pairs every 10 um 3.7% (R4); study I1 read 2.8% for this mesh on the
-# R3 placement. M8 and M9 carry no signal wires, so their density costs no routing
+# M8 and M9 run in VDD and VSS pairs of the widest strap they allow (2 um), seven pairs to the bump pitch and one pair
+# centred on each bump row and column, because each bump feeds one M9 strap at a point. Neither layer carries signal
+# wires, so the density costs no routing
 set mesh_width 2.0
 set mesh_spacing 1.2
 set mesh_pitch [expr {$bump_pitch / 7}]
@@ -44,16 +43,11 @@ set m8_offset [expr {fmod([lindex $bump_rows 0] - $pair_half - $core_y, $mesh_pi
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 stays at 0.12 um: R5's 0.216 um straps were suspected of doubling global-route overflow under the centre macro
-# column (917 against R4's 447), but R6 overflowed by 909 without them, and the increase was already there after
-# placement (runs T1 and T2)
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 # over the macro columns M6 is the one layer that runs along the strip, so its straps take the wider M7 pitch of 10.8 um
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-# M7 within the deck's width: grid C's 1.088 um straps every 10.8 um took the drop from 2.77% to 2.66% in study I1
-# (sign-off read 2.31% on R6) but broke M7.W.2, which allows M7 at most 0.64 um wide (61 markers on R6). Straps of
-# 0.576 um every 5.4 um give each rail 0.107 um of M7 per um of strip against grid C's 0.101, and twice the vias
-# to M6 and M8, while taking a third of M7's tracks (grid C a quarter), which M7's light signal load can spare
+# M7 straps stay under the 0.64 um that rule M7.W.2 allows, and at this pitch they take a third of M7's tracks,
+# which its light signal load can spare
 add_pdn_stripe -grid core -layer M7 -width 0.576 -spacing 0.544 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset -starts_with POWER

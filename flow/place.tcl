@@ -32,14 +32,10 @@ puts [format "place: cells %.0f um2 in %.0f um2 of rows (%.1f%%), density %.2f" 
   $cell_area $row_area [expr {100.0 * $cell_area / $row_area}] $density]
 
 # register anchors
-# the two port buses run from group to group along the strip and end at the port registers east of group 3, beside
-# the merger and the fetch queue. Each bit's read slice (bypass register, read multiplexer and the group's port A bus
-# gate) is set in its channel at one height per bit spread over the macros' 84 um, and its port B gate below the
-# channel in the south band, so that bus A runs over the macros on M6 beside the fill write data and bus B runs
-# along the band. The port registers east of group 3 take the same heights.
-# Left free, the placer pulls the bypass and port registers towards the fill unit and spreads the bus gates along the
-# band, and R9's anchored blocks at the channel mouths and below the centre column held 958 of its 964 router
-# markers. The anchored cells are held while global placement places the logic around them.
+# each bit's read slice (bypass register, read multiplexer and port A bus gate) is held in its channel at its own
+# height over the macros' 84 um, and its port B gate in the south band below, so that bus A runs over the macros on
+# M6 beside the fill write data and bus B along the band. Left free, the placer pulls the bypass and port registers
+# towards the fill unit and spreads the bus gates along the band
 proc macro_box {pattern} {
   set block [ord::get_db_block]
   set box {}
@@ -233,9 +229,9 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 
 # bank-group input logic into the channels
-# a cell that drives only one bank group's macro pins or registers, such as the MBIST input select or the bypass
-# fold, is left by the placer anywhere along the write bus it reads, usually beside the fill unit, and its output then
-# runs the length of the strip beside the bus, so each such cell is moved into its group's channel beside its loads
+# a cell that drives only one bank group's macro pins or registers is left by the placer along the write bus it
+# reads, usually beside the fill unit, and its output then runs the length of the strip, so it is moved into the
+# group's channel beside its loads
 set channels {}
 foreach group {0 1 2 3} {
   set low [macro_box "u_bank_group_$group\\.u_ram_lo"]
