@@ -39,8 +39,7 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 set_wire_rc -clock -layer M5
 
 # macro clock pins off the tree
-# the tree builder gives the macros a tree of their own that arrives well before the registers, so their pins are
-# taken off here and joined to the register tree's leaves afterwards
+# the builder would give the macros an early tree of their own, so their pins join the register leaves afterwards
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -50,9 +49,8 @@ foreach inst [$block getInsts] {
 }
 
 # root buffer in the centre channel
-# the clk pin sits on the north edge above the channel between the centre macro columns, so the root goes in that
-# channel at mid height, where one short stub feeds it and both ends of the strip are equally far; the centre of the
-# strip itself lies on a tag macro, so the root is left for the legaliser to set on a free site nearby
+# the root goes below the clk pin at mid height, equally far from both ends of the strip. The legaliser sets it on a
+# free site nearby, because the centre of the strip lies on a tag macro
 set core [$block getCoreArea]
 set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $dbu}]
@@ -64,8 +62,8 @@ set root [[lindex [$clock_net getITerms] 0] getInst]
 puts "cts: root [$root getName] at [$root getLocation]"
 
 # clock gates
-# the gates drive whole fetch-queue entries, and the x1 gate from the library adds a slow edge at the top of each gated
-# subtree, so every gate is swapped for its x4 twin before the tree is built
+# each gate drives a whole fetch-queue entry, and the x1 gate gives a slow edge at the top of its subtree, so every
+# gate becomes its x4 twin
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
@@ -74,7 +72,6 @@ foreach inst [$block getInsts] {
 }
 
 # tree
-# every clock gate and its registers get a tree of their own, and the builder balances them by the subtree's delay
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 set tree_buffer BUFx12f_ASAP7_75t_L
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
@@ -82,14 +79,9 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
   -repair_clock_nets
 
 # leaves by region
-# the sink clustering does not see the macros, so a leaf can hold sinks on both sides of a macro column, and once routed
-# its wire goes around the column (R9: clknet_leaf_64 had sinks in the channels of groups 0 and 1 and 83.7 ps of clock
-# slew at TT, where the placement estimate gave 37 ps). The sinks of each leaf are therefore grouped by region, two
-# sinks sharing one when either L-shaped path between them clears every macro, and a leaf buffer cut off from the only
-# region of its leaf is moved into it (a trial of this stage gave 64.7 ps at TT on its global route at the bypass
-# registers of the second target-table macro, whose leaf buffer sat on the far side of that macro). A region that still
-# spans more than 60 um is cut at its widest gap, and each new part gets a copy of the leaf buffer, fed from the leaf
-# buffer's input at the same level. At 40 um the cut took 235 leaves and added 354 buffers (R5)
+# the sink clustering does not see the macros, so a leaf can hold sinks on both sides of a macro column and its routed
+# wire then goes around the column. Each leaf is split into regions joined by L-shaped paths clear of every macro and
+# into parts of at most 60 um, each part with its own copy of the leaf buffer
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -261,9 +253,8 @@ puts "cts: $split_leaves leaves split by region or span, $leaf_copies leaf buffe
   $moved_leaves moved into their region"
 
 # macro clock pins on the register tree
-# each macro gets a copy of the leaf buffer nearest its clock pin that drives ungated registers, fed from that leaf
-# buffer's input and set beside the pin. A macro clock pin loads 25 fF, and on a shared leaf net it slowed the edge at
-# every register of that leaf (R7: 57 clock pins over the 60 ps slew limit, all on leaves that carried a macro)
+# each macro gets its own copy of the nearest leaf buffer that drives ungated registers, because a macro clock pin
+# loads 25 fF and slowed the edge at every register of a shared leaf
 set leaves {}
 set queue [list [$clock_net getName]]
 while {[llength $queue]} {
@@ -318,17 +309,9 @@ foreach pin $macro_pins {
 }
 
 # port registers on balanced leaves
-# a register on a port path must clock within 62.5 ps of the mean arrival at every corner. A leaf that hangs from a
-# long, loaded net arrives late, and later still once routed (R9: the update port's registers on clknet_leaf_69 were
-# 51 ps late on the placement estimate and 90 ps late at sign-off, behind 67 ps of wire that runs back along the bank
-# groups). Each group of port registers on one leaf that clocks more than 25 ps from the mean at the slow corner is
-# therefore moved to the inner net of its own tree, within 120 um, whose arrival plus the wire to the group brings it
-# nearest the mean: a whole leaf by its own buffer, part of a leaf by a copy of the leaf buffer among its registers.
-# Each choice is legalised and timed on a new estimate, in four rounds at most. A group still off, or pushed off again
-# by later loads, tries the next net with the wire delay that it saw, and registers that the new loads pushed off form
-# groups of their own. No net takes more than two groups, and of two nets that fit about as well the nearer is taken,
-# because a long tap loads its net and the wires of the other leaves on it. No derate is read before the port budgets,
-# so the late arrival here is the slow corner's and the early one the fast corner's
+# a port register must clock within 62.5 ps of the mean arrival, and a leaf at the end of a long, loaded net arrives
+# late. Each group of port registers more than 25 ps off the mean at the slow corner moves, in up to four rounds, to
+# the inner net within 120 um whose arrival brings it nearest the mean
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
@@ -374,8 +357,7 @@ proc net_arrival {net} {
   pin_arrival [$driver getInst] [[$driver getMTerm] getName] max
 }
 
-# the tree's nets by the net at the top of their own tree (a clock gate's output or the clock port's net), and the
-# register clock pins of each leaf
+# tree nets by the top of their own tree, and register clock pins by leaf
 proc clock_nets {net} {
   set tops [dict create [$net getName] [$net getName]]
   set sinks {}
@@ -453,7 +435,7 @@ dict for {name top} $tops {
 }
 set wire_delay [expr {$wire_delay / max($wire_length, 1)}]
 
-# inner nets of each tree, which drive buffers, as the nets that a group may be moved to
+# inner nets that a group may move to
 set inner {}
 dict for {name top} $tops {
   set net [$block findNet $name]
@@ -467,8 +449,7 @@ dict for {name top} $tops {
   }
 }
 
-# each group: its pins, the buffer input that is moved and the buffer's place, its leaf and own copy, the nets it may
-# take, the arrival below that input, the wire delay missed on the last try, and the best try so far
+# group state
 proc new_group {pins late} {
   upvar block block tops tops inner inner macro_boxes macro_boxes port_reach port_reach port_copies port_copies
   set net [[lindex $pins 0] getNet]
@@ -553,6 +534,7 @@ for {set round 0} {$round < 4} {incr round} {
       if {[dict exists $taps $net] && [dict get $taps $net] >= 2} continue
       set length [distance [[$net getFirstOutput] getInst] [dict get $state x] [dict get $state y]]
       set guess [expr {[net_arrival $net] + [dict get $state below] + [dict get $state missed] + $wire_delay * $length}]
+      # of two nets that fit about as well the nearer wins, because a long tap loads its net and the other leaves on it
       set score [expr {abs($guess - $mean) + $wire_delay * $length / 4}]
       if {$score < $best_error} {
         set best_error $score
@@ -625,10 +607,8 @@ if {$restored} {
 puts "cts: [llength $port_pins] port registers on the clk tree, $moved groups moved, $port_copies leaf buffers added"
 
 # chain order by clock leaf
-# a link between two flops on one leaf net shares the whole tree and carries no derate on unshared clock, while one
-# between leaves that part near the root misses hold by about a tenth of the insertion delay, so each run of flops
-# between lockups is walked leaf by leaf; a chain keeps its flops, lockups and ends, and a leaf's flops keep the order
-# of the placement walk
+# a link between leaves that part near the root misses hold by about a tenth of the insertion delay, while one within
+# a leaf shares the whole tree, so each run of flops between lockups is reordered leaf by leaf
 proc reorder_run {flops tail} {
   set head [[[lindex $flops 0] findITerm SI] getNet]
   set leaves {}
@@ -727,6 +707,8 @@ puts "cts: root [$root getName] legalised at [$root getLocation]"
 estimate_parasitics -placement
 
 # port registers against the mean at both corners
+# no derate is read before the port budgets, so the late arrival is the slow corner's and the early one the fast
+# corner's
 lassign [clock_nets $clock_net] tops sinks
 foreach {corner side} {slow max fast min} {
   set mean [mean_arrival $sinks $side]
@@ -756,17 +738,16 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 # hold between clk and pclk
 # the stage times one mode, and scan shift clocks clk and pclk in phase, where the apb request registers meet the core
-# registers with no hold margin (R3: -225 ps over 214 endpoints in shift), so the functional mode's hold exceptions
-# between them are taken off; both clocks start at zero, so each check is the one that shift makes
+# registers with no hold margin, so the functional mode's hold exceptions between them are taken off. Both clocks
+# start at zero, so each check is the one that shift makes
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
 unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
 # a pclk lockup latch launches on the falling edge, which the functional 1250 ps core period meets with a rising edge
 # that scan shift never has (both clocks run at the shift period there), so those latches keep no hold check here
 set_false_path -hold -from [get_cells scan_lockup_*] -to [get_clocks clk]
 # scan inputs
-# the functional mode holds scan_in low and gives it no delay, so the stage saw no hold check on it, and scan shift
-# missed hold from scan_in by 53 ps (R4); the stage takes shift's minimum input delay, and a maximum that fits the core
-# period
+# the functional mode holds scan_in low and gives it no delay, which leaves shift's hold from scan_in unchecked, so
+# the stage takes shift's minimum input delay and a maximum that fits the core period
 unset_case_analysis [get_ports scan_in*]
 set scan_reference [at_mean_arrival clk]
 set_input_delay {*}$scan_reference -min 0 [get_ports scan_in*]
@@ -811,8 +792,8 @@ report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -di
 report_design_area >> $report
 
 # buffers left without loads by the reordering
-# the tree's own dummy loads also drive nothing and stay; a repair after the removal stopped on a deleted pin
-# (ORD-2018), so the buffers off the clock nets are removed only here, once the stage's repairs are done
+# they are removed only after the stage's repairs, since a repair after the removal stopped on a deleted pin
+# (ORD-2018), and the tree's own dummy loads stay
 set removed 0
 while {1} {
   set idle {}

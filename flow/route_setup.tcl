@@ -1,5 +1,4 @@
-# shared set-up of the routing stage and its global-route report: both corners, the stage's database and the
-# functional constraints with the stage's hold exceptions
+# set-up shared by the route stage, its estimate session and its global-route report
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(FLOW_THREADS)
@@ -27,17 +26,16 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 # hold between clk and pclk
 # the stage times one mode, and scan shift clocks clk and pclk in phase, where the apb request registers meet the core
-# registers with no hold margin (R3: -225 ps over 214 endpoints in shift), so the functional mode's hold exceptions
-# between them are taken off; both clocks start at zero, so each check is the one that shift makes
+# registers with no hold margin, so the functional mode's hold exceptions between them are taken off. Both clocks
+# start at zero, so each check is the one that shift makes
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
 unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
 # a pclk lockup latch launches on the falling edge, which the functional 1250 ps core period meets with a rising edge
 # that scan shift never has (both clocks run at the shift period there), so those latches keep no hold check here
 set_false_path -hold -from [get_cells scan_lockup_*] -to [get_clocks clk]
 # scan inputs
-# the functional mode holds scan_in low and gives it no delay, so the stage saw no hold check on it, and scan shift
-# missed hold from scan_in by 53 ps (R4); the stage takes shift's minimum input delay, and a maximum that fits the core
-# period
+# the functional mode holds scan_in low and gives it no delay, which leaves shift's hold from scan_in unchecked, so
+# the stage takes shift's minimum input delay and a maximum that fits the core period
 unset_case_analysis [get_ports scan_in*]
 set scan_reference [at_mean_arrival clk]
 set_input_delay {*}$scan_reference -min 0 [get_ports scan_in*]
