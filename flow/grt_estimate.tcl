@@ -1,6 +1,6 @@
 # global-route parasitics for the route stage's repairs, in a session of its own (called from flow/route.tcl)
-# the global router follows every net change in its session and stops it (signal 11) on a change to a net that it
-# has not routed, so the repairs and their new nets run in a session where no global route has been made
+# the global router stops its session (signal 11) on a change to a net that it has not routed, so the repairs run in
+# a session that has made no global route
 set route_input cts.odb
 source flow/route_setup.tcl
 file mkdir $build/reports
