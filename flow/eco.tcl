@@ -1,8 +1,7 @@
 # ECO on the routed database
-# the slew and setup repairs that insert or resize cells run on the global route (flow/route.tcl), since their changed
-# nets sent the router over every net again when they ran here (R4 to R6). On the extracted route the stage swaps
-# cells to a faster threshold-voltage flavour for setup, which changes no wire, and inserts hold buffers, whose nets
-# alone are routed again. Its result is accepted only from a session of its own on the extraction of the new route
+# setup is repaired here only by threshold-voltage swaps, which change no wire, and hold by buffers whose nets alone
+# are routed again. Repairs that insert or resize cells run on the global route (flow/route.tcl), because here their
+# changed nets sent the router over every net again
 set setup_margin 5
 set hold_margin 5
 
@@ -63,19 +62,17 @@ foreach inst [$block getInsts] {
 }
 
 # global router state
-# the global router follows every cell change in the database, and with no state loaded it stopped the session on
-# the first swap (signal 11 in its dirty-net callback, on R6's routed database); an incremental start loads its state
-# from the routed database's guides in seconds, and its end reroutes the nets that the hold repair changed
+# the global router follows every cell change, and with no state loaded it stopped the session on the first swap. An
+# incremental start loads its state from the routed guides, and its end reroutes the nets that the hold repair changed
 set_routing_layers -signal M2-M7 -clock M5-M7
 global_route -start_incremental
 
 # setup repair by threshold-voltage swap
-# each gate on a setup-violating path, from the endpoint back, takes the next faster flavour (regular to low, low to
-# super-low) until the endpoint meets the margin, unless its hold slack is under the guard. The resizer's own swap
-# move is not used: it also took cells of another outline where the same cell's faster flavour is barred (R7:
-# HB2xp67_ASAP7_75t_L to BUFx2_ASAP7_75t_SL), which the check below caught. The tree's nets keep their cells, and
-# the paths are read before any swap, since a swap frees the timer's paths (run E2: signal 11 in Path::vertex).
-# A test case may define its own vt_swap_setup before it reads this file (tests/cases/eco_bad_*.tcl)
+# each gate on a violating path, from the endpoint back, takes the next faster flavour until the endpoint meets the
+# margin, unless its hold slack is under the guard. The resizer's own swap move is not used, because it also took
+# cells of another outline where the faster flavour is barred
+# the paths are read before any swap, since a swap frees the timer's paths
+# a test case may define its own vt_swap_setup before it reads this file (tests/cases/eco_bad_*.tcl)
 proc faster_master {master} {
   if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] - base flavour]} {
     return NULL
@@ -83,8 +80,8 @@ proc faster_master {master} {
   set next [expr {$flavour eq "R" ? "L" : "SL"}]
   return [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
 }
-# the worst slack is read from the worst path, because the timer's own worst slack fell to -1,543.7 ps inside this
-# loop on R9's route while no path was under the margin (runs/e3_eco_guard.rst)
+# the worst slack is read from the worst path, because the timer's own worst slack went wrong inside this loop on
+# R9's route (runs/e3_eco_guard.rst)
 proc worst_path_slack {} {
   set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
   return [get_property $worst slack]
@@ -116,8 +113,7 @@ if {![llength [info procs vt_swap_setup]]} {
           set master [faster_master [$inst getMaster]]
           if {$master eq "NULL"} continue
           if {[get_property $pin slack_min] < $hold_guard} continue
-          # a swap that leaves the endpoint or the worst path worse is undone (R7: without this the worst slack fell
-          # from -357.7 to -585.2 ps while the TNS rose; which swaps did that was not traced)
+          # a swap that leaves the endpoint or the worst path worse is undone
           set endpoint_slack [get_property $endpoint slack_max]
           set worst [worst_path_slack]
           set before [$inst getMaster]
@@ -163,8 +159,8 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
 puts "eco: $swapped cells swapped to another threshold-voltage flavour"
 
 # hold repair on the extracted route
-# the delay cells are open to this repair alone. Each new net takes a wire-load estimate until it is routed and
-# extracted in the new session below
+# the delay cells are open to this repair alone, and each new net takes a wire-load estimate until the new session
+# below routes and extracts it
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10} \
        message]} {
@@ -195,8 +191,9 @@ check_placement -verbose
 global_connect
 
 # global route of the changed nets
-# the incremental end routes the nets that the repair and the legaliser changed and clears their old wires; the
-# route keeps R9's congestion, so without -allow_congestion it would take up every net through a congested cell
+# the incremental end routes the nets that the repair and the legaliser changed and clears their old wires. The
+# routed database may keep some congestion, and without -allow_congestion the end would take up every net through a
+# congested cell
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
 
 # instance and net names

@@ -28,10 +28,9 @@ read_db $build/$eco_input
 read_spef -name extracted $build/$eco_spef
 
 # modes and corners
-# every mode is timed at both corners in this one session, as sign-off times them, so a repair sees the hold and
-# setup checks of all four modes at once. The port-budget helper keeps one record per session of the ports that have
-# an input delay with a reference pin, and it refuses the next mode's delay on such a port although each mode keeps
-# its own delays, so the record is cleared before each mode
+# every mode is timed at both corners, as sign-off times them, so a repair sees the checks of all four modes at once
+# the port-budget helper keeps one record per session of ports with a referenced input delay and refuses the next
+# mode's delay on them, although each mode keeps its own, so the record is cleared before each mode
 set ::clock_tree_built 1
 set modes {func shift capture mbist}
 foreach mode $modes {
@@ -48,9 +47,9 @@ foreach mode $modes {
 source $platform/setRC.tcl
 
 # timing of every scene from the path search
-# the timer's own worst slack and total went wrong inside the swap loop of run R9 while its path search did not, so
-# the stage reads every figure that it decides or reports from paths
-# each path search frees the paths of the one before, so a figure is read before the next search
+# the timer's own worst slack and total went wrong inside the swap loop (run R9) while its path search did not, so
+# every figure that the stage decides on or reports is read from paths. Each search frees the paths of the one
+# before, so a figure is read before the next search
 proc scene_timing {scene delay} {
   set worst [lindex [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] 0]
   set worst [expr {$worst eq "" ? "none" : [format %.1f [get_property $worst slack]]}]

@@ -1,9 +1,7 @@
 #!/usr/bin/env bash
-# the ECO stage's swap check, seen to fail: the stage runs on a routed database (DATABASE, default the route
-# stage's) once for each bad input, with its repair replaced by one that resizes a buffer
-# (tests/cases/eco_bad_swap.tcl) or one that swaps the nets on two gate inputs (tests/cases/eco_bad_pins.tcl), and
-# this script passes only if the stage stops on that change each time without writing its database. A database
-# without wires stops the stage earlier, where it writes the extracted parasitics, and fails this script
+# runs the ECO stage on a routed database (DATABASE) once with each bad repair from tests/cases and passes only if
+# the stage stops on its swap check each time without writing its database
+# a database without wires stops the stage earlier, at its extraction, and fails this script
 set -uo pipefail
 cd "$(dirname "$0")/.."
 database=${DATABASE:-build/flow/route.odb}
