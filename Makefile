@@ -33,10 +33,12 @@ model:
 early: $(FLOW_BUILD)/stitch.odb
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --early $(FLOW_BUILD)/stitch.odb -j 8 --out build/signoff/early
 
-# layout picture of the placed design
-picture: $(FLOW_BUILD)/stitch.odb
-	LAYOUT_DB=$(FLOW_BUILD)/stitch.odb LAYOUT_DEF=$(FLOW_BUILD)/stitch.def openroad -exit -no_splash scripts/write_def.tcl
-	klayout -b -r scripts/layout_picture.py -rd layout=$(FLOW_BUILD)/stitch.def -rd image=$(FLOW_BUILD)/place.png
+# layout picture of the placed design, or of another stage's database (PICTURE_STAGE=final)
+PICTURE_STAGE ?= stitch
+picture: $(FLOW_BUILD)/$(PICTURE_STAGE).odb
+	LAYOUT_DB=$< LAYOUT_DEF=$(FLOW_BUILD)/$(PICTURE_STAGE).def openroad -exit -no_splash scripts/write_def.tcl
+	klayout -b -r scripts/layout_picture.py -rd layout=$(FLOW_BUILD)/$(PICTURE_STAGE).def \
+	  -rd image=$(FLOW_BUILD)/$(PICTURE_STAGE).png
 
 # own checks, on the stitched database before routing and on the final one after (CHECK_STAGE=final)
 CHECK_STAGE ?= stitch
