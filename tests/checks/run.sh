@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# the route stage's overflow test and the cut-traffic count, each on a good and a bad input from tests/cases; the
-# script passes only if each gives the expected answer on both
+# the route stage's overflow test, the cut-traffic count and the guide map, each on a good and a bad input from
+# tests/cases; the script passes only if each gives the expected answer on both
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 failed=0
@@ -31,8 +31,21 @@ if python3 scripts/cut_traffic.py tests/cases/guides_bad.guide 30 50 > /dev/null
     failed=1
 fi
 
+image=$(mktemp --suffix=.png)
+out=$(python3 scripts/guide_map.py tests/cases/guides_good.guide "$image" 0.1)
+if ! grep -q '2 nets, 1200 x 510 bins of 0.1 um, .* highest 0.16;' <<<"$out" || [ ! -s "$image" ]; then
+    echo "checks: guide_map misread tests/cases/guides_good.guide:"
+    echo "$out"
+    failed=1
+fi
+if python3 scripts/guide_map.py tests/cases/guides_bad.guide "$image" > /dev/null 2>&1; then
+    echo "checks: guide_map passed tests/cases/guides_bad.guide, which has a box of four fields"
+    failed=1
+fi
+rm -f "$image"
+
 if ((failed)); then
     echo "checks: FAIL"
     exit 1
 fi
-echo "checks: route_fit and cut_traffic give the expected answer on good and bad inputs"
+echo "checks: route_fit, cut_traffic and guide_map give the expected answer on good and bad inputs"
