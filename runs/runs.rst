@@ -50,6 +50,8 @@ P6b30  none     P6b, 30 congestion           global route    -124.0  n/a      -1
                 iterations
 P6c    fa94558  trial, port B in the band    global route    +9.3    n/a      -88.6  215       n/a      n/a
 R10    408a79b  make route, clean clone      detailed route  +80.0   0        +5.0   0         n/a      n/a
+E3     948fda0  worst slack after swaps,     detailed route  n/a     n/a      n/a    n/a       n/a      n/a
+                stock gcd design
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -89,6 +91,8 @@ Records:
   figures are in ``r10_full_run.rst`` and in the specification's cut-line budget.
 - R10: ``r10_full_run.rst`` (global route without overflow; slack and hold are the route stage's after repair on
   the estimate session's parasitics; the run had not ended when recorded)
+- E3: ``e3_eco_guard.rst`` (the timer's worst slack against its path search after cell swaps, on the stock gcd
+  design of OpenROAD-flow-scripts routed in a folder of its own; no figures of the block)
 - B1: ``b1_mbist_netlist.rst`` (March C- through the TAP on R9's final netlist at zero delay, clean and with a stuck
   bit in a macro of each type; a stuck-at coverage trial with Fault on one macro wrapper)
 
