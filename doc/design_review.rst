@@ -314,3 +314,37 @@ written, so "Covered by" names trials on the estimate session's global route unl
      - medium
      - None needed.
      - Setup on P6c's tree stage +41.5 ps (estimate); on the global route of the full run not yet read.
+
+Floorplan review: run R11's route
+---------------------------------
+
+Run R11's detailed route converged on four markers that no pass removed. Each lies at the foot of a stacked macro in
+the centre column, where the lowest read pin of the upper macro (48 nm above its edge on M4) meets the M4 obstruction
+of the macro abutting it below. The same run's global route showed the tree stage's own edits hanging leaf buffers on
+distant trunk nets. The fixes below are in the flow but have not yet been taken through a full run, and no second
+reader has checked them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11-1
+     - Found by run R11. The centre column stacks the target-table macro and two tag macros with no gap, so the
+       wires on ``rd_out[0]`` of the upper macros break M4 spacing to the lower macro's obstruction (4 markers, one
+       per stacked pair, after every pass from pass 6 on).
+     - high
+     - Stacked macros keep a gap of 0.192 µm (four M4 tracks). The tag macros move down by 0.192 and 0.384 µm; the
+       column stays within the frozen outline, and no pin moves.
+     - Floorplan stage only. Open until a detailed route shows no marker there.
+   * - R11-2
+     - Found by run R11. The tree stage hangs port-register leaf buffers and the part copies of split leaves on
+       trunk nets chosen by arrival alone, up to 120 µm away. ``clknet_4_4_0`` then had 19 loads from x 4 to
+       161 µm, and its far leaf buffer saw 859 ps of slew at the fast corner on the global route (hold -173.6 ps).
+     - high
+     - See run record C2 (tree trunks).
+     - Open.

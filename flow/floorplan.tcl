@@ -65,6 +65,9 @@ puts [format "macros: west region %.1f um, bank groups at x %s, centre column at
   $west_width [join [lmap x $group_left {format %.1f $x}] " "] $centre_left [expr {$spare - $west_width}]]
 
 set stack_level {u_target_ram 0 lo 1 hi 2}
+# stacked macros keep a gap, because the lowest read pin lies 48 nm above its macro's edge and a wire on it breaks
+# M4 spacing to the obstruction of an abutting macro below
+set stack_gap 0.192
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
@@ -83,7 +86,7 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {u_tag_(a|b)_(lo|hi)} $name -> copy half]} {
     set x [expr {$copy eq "a" ? $centre_left : $centre_left + $centre_width - $width}]
     set target_height [expr {[[[ord::get_db] findMaster fakeram_256x64] getHeight] / double($dbu)}]
-    set top [expr {$core_top - $target_height - ($half eq "hi" ? $height : 0)}]
+    set top [expr {$core_top - $target_height - $stack_gap - ($half eq "hi" ? $height + $stack_gap : 0)}]
     set orient [expr {$copy eq "a" ? "MY" : "R0"}]
   } else {
     error "macro $name has no place in the floorplan"

@@ -48,11 +48,13 @@ foreach macro $macros {
   if {[$macro getOrient] ni {R0 MY MX R180}} {
     lappend turned "[$macro getName] [$macro getOrient]"
   }
+  # a stacked macro may sit up to 0.5 um below the one above it
   if {[[$macro getBBox] yMax] < [$core yMax] - round(0.05 * $dbu)} {
     set column_top [[$macro getBBox] yMax]
     set stacked 0
     foreach other $macros {
-      if {[[$other getBBox] yMin] == $column_top && [[$other getBBox] xMin] == [[$macro getBBox] xMin]} {
+      set gap [expr {[[$other getBBox] yMin] - $column_top}]
+      if {$gap >= 0 && $gap <= round(0.5 * $dbu) && [[$other getBBox] xMin] == [[$macro getBBox] xMin]} {
         set stacked 1
       }
     }
