@@ -60,6 +60,12 @@ In R9 the update port's registers on ``clknet_leaf_69`` were 51 ps late on the p
 sign-off, behind 67 ps of wire that runs back along the bank groups. ``flow/cts.tcl`` now moves each group of port
 registers that clocks more than 25 ps from the mean to an inner net of its tree that brings it nearer the mean.
 
+In R11 the builder's level buffers for the west half all stood in the channel of bank group 1, and
+``clknet_4_4_0`` drove leaves 100 to 140 um away, with 418 ps of slew at its far leaves on a global route. The port
+step and the part copies of split leaves added loads up to 120 um from their driver. ``flow/cts.tcl`` now sets each
+trunk buffer at the centre of its loads, keeps every edit within 50 um of its driver, and splits a wider register net
+by a copy of its buffer. Run C1 took the hold buffers from 5,767 to 3,510 on R11's stitched database.
+
 Route
 -----
 

@@ -51,6 +51,8 @@ P6b30  none     P6b, 30 congestion           global route    -124.0  n/a      -1
                 iterations
 P6c    fa94558  trial, port B in the band    global route    +9.3    n/a      -88.6  215       n/a      n/a
 R10    408a79b  make route, clean clone      detailed route  +80.0   0        +5.0   0         n/a      n/a
+C1     23b42b7  R11's tree stage, trunks     global route    -31.6   -31.6    -48.4  344       n/a      8,441
+                within 50 um
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -90,6 +92,9 @@ Records:
   figures are in ``r10_full_run.rst`` and in the specification's cut-line budget.
 - R10: ``r10_full_run.rst`` (global route without overflow; slack and hold are the route stage's after repair on
   the estimate session's parasitics; the run had not ended when recorded)
+- C1, the tree trunks: ``c1_tree_trunks.rst`` (the tree stage on a copy of R11's stitched database; slack, hold and
+  overflow from a global route of the tree with 5 congestion iterations, before any repair; WNS is a
+  ``set_max_delay`` path, and the ``clk`` group read +14.7 ps)
 - B1: ``b1_mbist_netlist.rst`` (March C- through the TAP on R9's final netlist at zero delay, clean and with a stuck
   bit in a macro of each type; a stuck-at coverage trial with Fault on one macro wrapper)
 
