@@ -346,5 +346,7 @@ reader has checked them yet.
        trunk nets chosen by arrival alone, up to 120 µm away. ``clknet_4_4_0`` then had 19 loads from x 4 to
        161 µm, and its far leaf buffer saw 859 ps of slew at the fast corner on the global route (hold -173.6 ps).
      - high
-     - See run record C2 (tree trunks).
+     - Trial C2 (trunk buffers at the centre of their loads, every edit within 50 µm) needed 3,510 hold buffers
+       against 5,767, but read -48.4 ps of hold on a five-iteration global route against R11's -36.1 ps, so it is
+       not yet in the flow.
      - Open.

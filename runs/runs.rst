@@ -53,6 +53,8 @@ P6c    fa94558  trial, port B in the band    global route    +9.3    n/a      -8
 R10    408a79b  make route, clean clone      detailed route  +80.0   0        +5.0   0         n/a      n/a
 E3     948fda0  worst slack after swaps,     detailed route  n/a     n/a      n/a    n/a       n/a      n/a
                 stock gcd design
+C2     23b42b7  R11's tree stage, trunks     global route    -31.6   -31.6    -48.4  344       n/a      8,441
+                within 50 um
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -94,6 +96,9 @@ Records:
   the estimate session's parasitics; the run had not ended when recorded)
 - E3: ``e3_eco_guard.rst`` (the timer's worst slack against its path search after cell swaps, on the stock gcd
   design of OpenROAD-flow-scripts routed in a folder of its own; no figures of the block)
+- C2: ``c2_tree_trunks.rst`` (the tree stage on a copy of R11's stitched database; slack, hold and
+  overflow from a global route of the tree with 5 congestion iterations, before any repair; WNS is a
+  ``set_max_delay`` path, and the ``clk`` group read +14.7 ps)
 - B1: ``b1_mbist_netlist.rst`` (March C- through the TAP on R9's final netlist at zero delay, clean and with a stuck
   bit in a macro of each type; a stuck-at coverage trial with Fault on one macro wrapper)
 
