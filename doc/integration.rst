@@ -8,8 +8,10 @@ inset by 2.16 µm on all sides. The redirect and update ports face the predictor
 the refill channel leaves from the west end, and APB, JTAG and scan are on the east end. The ports, registers, TAP
 instructions and the outcome of requests that meet are specified in the Interface document.
 
-The figures below come from run R9 (commit 58923cb), the latest run from a clean checkout to GDS and sign-off. The
-block is not signed off, and the items still open are listed in ``signoff/pending``. The SRAM macros have
+The figures below come from run R9 (commit 58923cb), the last run through the ECO to GDS and sign-off. Run R11b
+(commit 886fc72) took the running read buses to GDS and sign-off without the ECO, so its views are no release; its
+routing, timing, drop and own-check figures are in its run record, and its pins keep the edges and layers given
+here. The block is not signed off, and the items still open are listed in ``signoff/pending``. The SRAM macros have
 typical-only views, so all timing, power and drop figures here rest on them and are estimates.
 
 Pins
@@ -80,9 +82,8 @@ reset through the APB buses, JTAG and the test pins to ``scan_out`` at the botto
 
 The table is printed from a routed database by ``scripts/pin_edges.tcl``, for example with
 ``CHECK_DB=build/flow/final.odb openroad -exit -no_splash scripts/pin_edges.tcl``. Note that the positions along
-each edge belong to R9's floorplan. The next floorplan is planned to spread the read crossbar along the strip and
-may move the pins along their edges, but the edge of each interface is fixed by the requirements and stays as
-above.
+each edge belong to R9's floorplan. The running read buses of R11 moved no port, and the edge of each interface is
+fixed by the requirements.
 
 Signals inside the unit use M1 to M7, and M8 and M9 carry only the unit's power mesh. R9's abstract obstructs
 all layers from M1 to M9 over the whole die, so chip wiring passes around the unit and not over it.

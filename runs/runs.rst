@@ -55,6 +55,10 @@ E3     948fda0  worst slack after swaps,     detailed route  n/a     n/a      n/
                 stock gcd design
 C2     23b42b7  R11's tree stage, trunks     global route    -31.6   -31.6    -48.4  344       n/a      8,441
                 within 50 um
+R11    886fc72  make signoff, running        detailed route  -203.7  -11,837  -118   0         4        8,560
+                buses, ECO stopped
+R11b   886fc72  R11's route without the      GDS             -203.7  -11,837  -133   0         4        8,560
+                ECO, sign-off
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -96,6 +100,8 @@ Records:
   the estimate session's parasitics; the run had not ended when recorded)
 - E3: ``e3_eco_guard.rst`` (the timer's worst slack against its path search after cell swaps, on the stock gcd
   design of OpenROAD-flow-scripts routed in a folder of its own; no figures of the block)
+- R11 and R11b: ``r11_full_run.rst`` (R11: hold and setup from the ECO's extraction of the route before any change;
+  R11b: sign-off on the route stage's database with the ECO left out; DRC is the router's and sign-off's markers)
 - C2: ``c2_tree_trunks.rst`` (the tree stage on a copy of R11's stitched database; slack, hold and
   overflow from a global route of the tree with 5 congestion iterations, before any repair; WNS is a
   ``set_max_delay`` path, and the ``clk`` group read +14.7 ps)

@@ -7,7 +7,11 @@ pair from the one two before. The unit holds 14 SRAM macros, a two-line fill buf
 a fetch queue of 16 entries, an APB3 register block, an IEEE 1149.1 TAP and a March C- MBIST engine, and is
 implemented flat in ASAP7 as the level `ifu`.
 
-![routed layout with fill, run R9](runs/r9_route.png)
+![routed layout of run R11: macros grey, cells by threshold-voltage flavour](runs/r11_route.png)
+
+The strip holds four bank groups of two data macros each, with the tag and target-table macros in the centre column
+and the read slices of each group in its channel. The cell band runs along the south edge under the macros, with the
+fill unit in the west and the merger, fetch queue and decode ports in the east.
 
 The block is **not signed off**. RTL was frozen at commit 454a89b: the outline derived from its synthesized
 area (46,240 cells, 6,747 um2 of cells and 14,085 um2 of macros at 53%) is a die of 351.648 x 117.180 um, 41,206 um2,
@@ -24,66 +28,70 @@ test. Two changes have been made since:
 
 The outline stays as frozen.
 
-Run R9 (commit 58923cb) is the last run of `make signoff` from a clean clone to GDS, sign-off in all four modes
-and the own checks in one piece (2 h 52 min on 14 threads): "SIGNOFF OPEN ifu (not signed off): 21 passed; open:
-routing, drc, lvs, slack, clocks, electrical". The figures below come from R9 (record `runs/r9_full_run.rst`) unless
-the row names another run. Run R10 (commit 408a79b, record `runs/r10_full_run.rst`) is the first on the running
-buses; it reached detailed routing from a global route without overflow, and its router was down to 6 markers after pass 7 (R9: 964 after pass 6) at hand-in, and its routed, sign-off and own-check
-figures do not exist yet. Every power, drop and timing figure rests on the typical-only SRAM views and is an
-estimate.
+Two runs give the figures below. Run R9 (commit 58923cb, record `runs/r9_full_run.rst`) is the last `make signoff`
+that ran from a clean clone through sign-off and the own checks on the central multiplexer. Run R11 (commit 886fc72,
+record `runs/r11_full_run.rst`) is `make signoff` from a clean clone on the running buses; the clone was made at 7ba0364, and 886fc72, which changes only the ECO's route, was pulled before make reached the ECO. R11's router ended with four markers; its ECO inserted 3,283 cells whose route had not converged (1,834 markers after five passes) when it was stopped to leave time for sign-off, so sign-off and the own checks ran on the route stage's database with the ECO left out (R11b): "SIGNOFF FAIL ifu (not signed off): 22 passed; failed: drc, lvs; open: routing, slack, clocks, electrical", where drc and lvs fail only because their pending rows no longer fail and are now removed. Every power, drop
+and timing figure rests on the typical-only SRAM views and is an estimate. Commits after 886fc72 change the
+floorplan (a gap between stacked macros, review row R11-1) and the floorplan check, add the layout picture and guide
+map scripts, and shorten flow comments without changing code; no full run has been made on them.
 
 ## Targets and results
 
-| target (specification) | measured | run |
+| target (specification) | measured | run, commit |
 | --- | --- | --- |
-| one group per cycle on the sustained workload (1000 per 1000 cycles) | 1000 | R9 sign-off, bench `+test=workload` |
-| redirect to first group within 8 cycles | 6 edges | R9 sign-off, bench `+test=workload` |
-| 800 MHz, setup at SS 0.63 V 100 C, 40 ps uncertainty, 5% OCV | met in every mode: +6.4 ps in func at SS, +6.9 ps in capture, +7.1 ps in mbist; estimate (R7: -102.8 ps) | R9 |
-| hold at SS and FF, 10 ps uncertainty | -39.4 ps in func at FF (311 endpoints, into the target table's write data), -24.7 ps at SS (21), -39.4 ps in shift at FF (315), -31.7 ps in mbist at FF (92); estimate; not met (R7: -47.7 ps) | R9 |
-| port budgets (redirect, update 600 ps; decode 500 ps; refill 550/450 ps; APB 4 ns; JTAG 8 ns) | in every mode's SDC from the mean clock arrival; sdc, constrained and exceptions pass; 33 of 947 `clk` port registers lie up to 90.1 ps from the mean at SS, against 62.5 ps | R9 |
-| four modes: func, shift, capture, mbist | one SDC each; all four timed by sign-off on the routed, extracted layout; setup met in all four, hold misses in every mode | R9 |
-| about 50,000 cells | 46,240 at synthesis of the frozen RTL and 46,303 in R9's synthesis, `FQ_DEPTH` 16, the top of its range; 55,296 in R9's final database | R4, R9 |
-| 3:1 outline at 53% starting utilization, fixed at RTL freeze | die 351.648 x 117.180 um (41,206 um2, 3.001:1), core 39,199 um2 at 53.1%; 58.36% placed | R9, frozen at 454a89b |
-| signal routing on M1 to M7, power from bumps on a 50 um pitch | M2 to M7 signals, M8 and M9 mesh with bump pins on a 50 um checkerboard; global route overflow 966 after the repairs; the router left 964 markers after pass 6, 958 of them at the anchored register blocks of group 1's channel mouth and below the centre column; not clean | R9 |
-| SLVT at most 28% of cells | 3.9% of 55,296 cells | R9, own check |
-| hold buffers under 10% of cell area | 5,325 buffers, 388.2 um2, 4.50% | R9, own check |
-| 16 chains within 10 flip-flops, lockups at clock changes | 16 chains of 710 or 711 scan flip-flops, 4 lockup latches, in clock-leaf order; scan shift passes on every chain of the final netlist | R9, own checks |
-| no control output unknown after reset, four-state, on the final netlist | passes on R9's final netlist (956 cycles) | R9, own check |
-| March C- on 14 macros, per-macro fail bit through the TAP, on the final netlist | passes in sign-off's gate simulation of the synthesized and the final netlist (24 of 24) | R9 |
-| static IR drop within 2.4% at the workload power (3% at 1.25 times) | 2.03% on VDD and 2.25% on VSS at 67.5 mW, with the bump centres as sources, on M7 straps of 0.576 um every 5.4 um; estimate; met | R9 |
-| clock tree | every macro clock pin on a leaf-buffer copy of its own; `clk` latency 315.7 to 468.2 ps at SS (placement estimate); clock-pin slew up to 83.7 ps at TT on 15 pins of one leaf that spans two macros, against 60 ps; not met (R7: 103.3 ps on 57 pins) | R9 |
-| every crossing and asynchronous input with a listed scheme; no unlisted latch | crossings and structure pass on the final netlist | R9 |
-| netlist equal to the synthesized one and to the RTL | equiv and rtl pass on the final netlist | R9 |
-| bench, coverage, mutants | bench 17 of 17 items; coverage (97.6% of lines, 94.3% of branches) and mutants pass, with the same 4 survivors as before (listed in `runs/m1_mutants.rst`) | R9 sign-off |
-| slew, capacitance and port buffers | 308 pins over the 320 ps slew limit at SS, worst 892.2 ps; no pin over the capacitance limit; every port buffered; slew not met (R7: 586 pins, 63 over the capacitance limit, 67 ports unbuffered) | R9 |
-| DRC and LVS clean | not clean: M4 and V3 to V4 spacing rules at the router's markers (M4 may not bend 60, M4.S.1 52, M4.S.2 20 and others), 106 shorts in LVS | R9 |
+| one group per cycle on the sustained workload (1000 per 1000 cycles) | 1000 | R11b sign-off, bench `+test=workload`, 886fc72 |
+| redirect to first group within 8 cycles | 6 edges | R11b sign-off, 886fc72 |
+| 800 MHz, setup at SS 0.63 V 100 C, 40 ps uncertainty, 5% OCV | -203.7 ps in func and capture at SS (225 endpoints, refill write data into group 3's high macro on detoured wires), -165.3 ps in mbist, shift met; estimate; not met (R9 on the central multiplexer: met, +6.4 ps) | R11b, 886fc72 |
+| hold at SS and FF, 10 ps uncertainty | -133.0 ps at FF in func (1,242 endpoints), shift (1,410), capture and mbist (950), -104.6 ps at SS; the route's hold was repaired on the global route only; estimate; not met (R9: -39.4 ps) | R11b, 886fc72 |
+| port budgets (redirect, update 600 ps; decode 500 ps; refill 550/450 ps; APB 4 ns; JTAG 8 ns) | in every mode's SDC from the mean clock arrival; sdc, constrained and exceptions pass; 64 of 947 `clk` port registers lie up to 123.9 ps from the mean at SS, against 62.5 ps | R11b, 886fc72 |
+| four modes: func, shift, capture, mbist | one SDC each; all four timed by sign-off on the routed, extracted layout | R11b, 886fc72 |
+| about 50,000 cells | 44,179 at synthesis of the running buses; 46,240 at the frozen RTL | R11b, 886fc72; 454a89b |
+| 3:1 outline at 53% starting utilization, fixed at RTL freeze | die 351.648 x 117.180 um (41,206 um2, 3.001:1), core 39,199 um2 at 53.1%; 58.21% placed, 52.70% at the start | R11b, frozen at 454a89b |
+| signal routing on M1 to M7, power from bumps on a 50 um pitch | M2 to M7 signals, 982,805 um; global route without overflow after 18 congestion iterations; 4 router markers (M4 spacing at the stacked macros of the centre column, fixed in the floorplan since, not yet run); no short | R11, 886fc72 |
+| SLVT at most 28% of cells | 6.7% of 54,458 cells | R11b, own check |
+| hold buffers under 10% of cell area | 7,109 buffers, 518.3 of 8,560.0 um2 of cells, 6.06% | R11b, own check |
+| 16 chains within 10 flip-flops, lockups at clock changes | 16 chains of 710 or 711 scan flip-flops, 2 lockup latches at the clk and pclk crossings, in clock-leaf order; scan shift passes on every chain of the final netlist (903 shifts) | R11b, own checks |
+| no control output unknown after reset, four-state, on the final netlist | passes on the final netlist (956 cycles) | R11b, own check |
+| March C- on 14 macros, per-macro fail bit through the TAP, on the final netlist | passes in sign-off's gate simulation of the synthesized and the final netlist (24 of 24); the own check on the final netlist passes clean, and a stuck bit in one macro of each type sets exactly that macro's fail bit (bits 7, 8 and 13) | R11b |
+| static IR drop within 2.4% at the workload power (3% at 1.25 times) | 1.91% on VDD and 2.38% on VSS at 68.3 mW, with the bump centres as sources; estimate; met | R11b, 886fc72 |
+| clock tree | clock-pin slew within 60 ps at every corner; port registers up to 123.9 ps from the mean at SS (64 of 947), not met; `clk` latency 322.9 to 501.6 ps at SS (placement estimate) | R11b, 886fc72 |
+| every crossing and asynchronous input with a listed scheme; no unlisted latch | crossings and structure pass on the final netlist | R11b |
+| netlist equal to the synthesized one and to the RTL | equiv and rtl pass on the final netlist | R11b |
+| bench, coverage, mutants | bench 17 of 17 items; coverage and mutants pass, with the same survivors as before (listed in `runs/m1_mutants.rst`) | R11b sign-off |
+| slew, capacitance and port buffers | 1,193 pins over the 320 ps slew limit at SS, worst 1,161 ps, on nets that the final global route detoured; no pin over the capacitance limit; every port buffered; slew not met (R9: 308 pins) | R11b, 886fc72 |
+| DRC and LVS clean | DRC passes (no class beyond a stock block's, on 87 of 432 windows) and LVS passes | R11b, 886fc72 |
 
 ## What is closed and what is open
 
 Closed: the specification and review table (`doc/`), protocol models of the refill channel and the fill pipeline
 (`model/`), the RTL (`rtl/`), the self-checking testbench with its reference model (`tb/`), the constraints for all
 four modes (`constraints/`), the flow through placement, scan stitching, the clock tree and global routing
-(`flow/`), the hand-off views with a read-back each (`make views`, `doc/integration.rst`), and MBIST through the TAP
-on a gate-level netlist (`make mbist-netlist`, record `runs/b1_mbist_netlist.rst`).
+(`flow/`), the hand-off views with a read-back each (`make views`, `doc/integration.rst`), MBIST through the TAP
+on a gate-level netlist (`make mbist-netlist`, record `runs/b1_mbist_netlist.rst`), and a smallest reproduction of
+the timer's wrong worst slack after cell swaps (record `runs/e3_eco_guard.rst`; the ECO decides only from the path
+search and a new session).
 
-Open:
+Open, by class:
 
-- Routing, DRC and LVS. R9's global route overflowed by 966; study P5's floorplan had not removed the centre-column
-  overflow, as the README used to say: R9's router left 964 markers, 958 of them in group 1's channel mouth and the
-  band below the centre column. The running read buses and the new placement (specification, Read crossbar and
-  Cut-line budget) gave R10 a global route without overflow, and the route stage now stops before detailed routing
-  on any overflow. Whether the detailed route of R10 converges without markers is not known yet.
-- Hold. R9 missed by up to 39.4 ps at FF. The ECO stage now repairs hold on extracted parasitics in all four modes
-  and routes the new nets incrementally (`flow/eco.tcl`); it has not yet run on a routed database.
-- Slew on long routed nets (R9: 308 pins), clock-pin slew on a leaf across two macros (R9: 83.7 ps at TT) and
-  port-register skew (R9: 90.1 ps). The tree stage now groups leaves by region and balances port registers (R10's
-  tree: worst port register 55.7 ps from the mean at SS on the placement estimate); not yet measured on a route.
-- The ECO session's own worst slack disagreed with a fresh session in R9; the stage now decides and reports only from
-  the path search and a new session. No smallest reproduction is in `runs/` yet.
-- The closing `make signoff` beside the locked limits, and the release.
+- Routing: four M4 spacing markers at the stacked macros of the centre column (R11). The floorplan now keeps a
+  0.192 um gap between stacked macros (review row R11-1); no run has routed it yet.
+- Slack and slew. R11's final global route detoured the clock trunks, which the tree stage's edits had stretched up
+  to 157 um, and the placement buffers' long nets, so setup (-203.7 ps), hold (-133.0 ps) and slew (1,193 pins)
+  are worse than the route stage's repair session saw on its own global route (+80.0 and +5.0 ps). Trial C2 kept
+  the tree's edits within 50 um but read worse on a global route, so it is not in the flow (record
+  `runs/c2_tree_trunks.rst`).
+- Hold after the ECO. R11's ECO inserted its hold buffers in the gap between the two target-table macros, where its
+  route had not converged after five passes; no ECO result exists on the running buses.
+- Clocks: `clk` port registers up to 123.9 ps from the mean at SS (R9: 90.1 ps).
+- The release: the block is not signed off, so no release has been made and no tag set.
+
+Review row RV2-3 (the logic between the macros, observed through the wrapper bypass registers) stays open: its
+stuck-at coverage is not measured. No installed tool measures it; the served package fault-dft reached 82.8% on one
+data-macro wrapper alone (run B1) but cannot take the whole netlist in a run's time.
 
 Every known miss is in `signoff/pending`; the mutation survivors and other known weaknesses are in
-`runs/m1_mutants.rst`. Every run and its record is listed in `runs/runs.rst`.
+`runs/m1_mutants.rst`. Every run and its record is listed in `runs/runs.rst`; `runs/flow_notes.rst` gives the run
+history behind the flow's settings.
 
 ## Building
 
@@ -97,7 +105,8 @@ and KLayout. The protocol models also need Rumur (Debian package `rumur`).
 | `make place` | synthesis, floorplan, power grid, scan-flop swap, placement, stitching with a buffer on every data port, and placed timing per mode |
 | `make bench` | `signoff run signoff/ifu.toml --only lock,design,bench` |
 | `make model` | the two Murphi models, outside CI |
-| `make picture` | the placed layout as a PNG |
+| `make picture` | the placed layout as a PNG, macros in grey and cells by threshold-voltage flavour; `PICTURE_STAGE=final` for the final database |
+| `python3 scripts/guide_map.py build/flow/route.guide FILE.png` | occupancy of the global route's guides against the tracks, as a PNG |
 | `make grt-report` | timing on the global route, from the database that the route stage writes on the way |
 | `make cts route eco final views` | clock tree with a leaf-buffer copy for each macro clock pin, the chains in leaf order and the port registers on leaves near the mean arrival, routing with slew, setup and hold repair on the global route, the ECO (threshold-voltage swaps on the extracted route, no wire changed), final database with GDS, netlists, parasitics, abstract, chain file and timing views |
 | `make eco-swap-check` | the ECO stage on the routed database with a repair that resizes a buffer (`tests/cases/eco_bad_swap.tcl`); passes when the stage stops on the changed outline |
