@@ -7,9 +7,9 @@ file mkdir $build/reports
 source flow/route_layers.tcl
 
 pin_access
-# as many congestion iterations as the final global route, so that the repairs see the detours that it makes
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion_estimate.rpt \
-  -verbose
+# the same options as the final global route, so that the repairs see the detours that it makes
+global_route -congestion_iterations 30 -resistance_aware -allow_congestion \
+  -congestion_report_file $build/reports/congestion_estimate.rpt -verbose
 write_guides $build/route_estimate.guide
 estimate_parasitics -global_routing -spef_file $build/grt_estimate.spef
 puts "route: global route of the tree database, before repair"

@@ -57,7 +57,10 @@ report_design_area
 source flow/route_layers.tcl
 pin_access
 file delete -force $build/reports/congestion.rpt
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
+# resistance-aware layer assignment keeps the tree's trunk nets from the long detours that the congestion passes
+# otherwise gave them (105 ps of wire on a 45 um trunk net against 6 ps)
+global_route -congestion_iterations 30 -resistance_aware -allow_congestion -congestion_report_file $build/reports/congestion.rpt \
+  -verbose
 write_guides $build/route.guide
 write_db $build/grt.odb
 source flow/route_fit.tcl
