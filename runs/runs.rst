@@ -69,6 +69,8 @@ T5     7637299  R12's route stage without    global route    -301.9  n/a      -1
                 its hold repair
 T6     7637299  R12's estimate, clock nets   global route    -247.5  -7,530   -129   0         n/a      n/a
                 on M4 to M7
+T7     7637299  R12's estimate, resistance-  global route    -7.2    -7.2     -17.0  0         n/a      n/a
+                aware global route
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -117,6 +119,7 @@ Records:
 - R12: ``r12_full_run.rst`` (``make signoff`` from a clean clone of a012f22, the route stage changed and restarted
   three times up to 7637299; slack from ``flow/grt_report.tcl`` on the overflowing final global route)
 - T5, T6: in ``r12_full_run.rst`` (trials at global route on R12's tree database; T6's slack is before repair)
+- T7: ``t7_route_options.rst`` (global-route options on R12's tree database, before repair)
 - H1: ``h1_hold_swap.rst`` (one round of hold repair by threshold-voltage swap on R11's extracted route)
 - C2: ``c2_tree_trunks.rst`` (the tree stage on a copy of R11's stitched database; slack, hold and
   overflow from a global route of the tree with 5 congestion iterations, before any repair; WNS is a
