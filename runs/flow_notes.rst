@@ -101,6 +101,12 @@ padding of one site, also with the delay cells unpadded, and placed every cell w
 that fallback. R12's final global route then overflowed (407) in the channels of groups 1 and 2, and its repair
 session's figures were not met on it (``r12_full_run.rst``).
 
+The congestion passes of R12's final global route stretched a 45 um trunk net of the register tree to 340 um of
+guides (104.8 ps of wire at SS against 12.9 ps placed). Trial T7 found no clock priority in the global router, and
+its resistance-aware layer assignment kept the same net at 5.9 ps without overflow (``t7_route_options.rst``), so both
+global routes of the stage use it. In R13 the final global route then fitted and read -19.1 ps of setup and -8.9 ps
+of hold (``r13_route_run.rst``).
+
 In R5 a repair after a net change stopped with EST-0104, because an estimate made in the route session had left the
 estimator tracking net changes. The report on the global route runs in a session of its own
 (``flow/grt_report.tcl``).

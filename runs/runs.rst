@@ -71,6 +71,10 @@ T6     7637299  R12's estimate, clock nets   global route    -247.5  -7,530   -1
                 on M4 to M7
 T7     7637299  R12's estimate, resistance-  global route    -7.2    -7.2     -17.0  0         n/a      n/a
                 aware global route
+R13    92245e8  make signoff, R12's stages   detailed route  -19.1   -108.7   -8.9   0         n/a      22,670
+                to the tree, stopped in DR
+E4     92245e8  ECO stage on R11's route,    detailed route  n/a     n/a      n/a    n/a       n/a      n/a
+                stopped with R13
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -120,6 +124,8 @@ Records:
   three times up to 7637299; slack from ``flow/grt_report.tcl`` on the overflowing final global route)
 - T5, T6: in ``r12_full_run.rst`` (trials at global route on R12's tree database; T6's slack is before repair)
 - T7: ``t7_route_options.rst`` (global-route options on R12's tree database, before repair)
+- R13 and E4: ``r13_route_run.rst`` (R13: slack from ``flow/grt_report.tcl`` on the final global route; the run
+  stopped in its detailed route when the machine ran out of memory beside trial E4, the ECO stage on R11's route)
 - H1: ``h1_hold_swap.rst`` (one round of hold repair by threshold-voltage swap on R11's extracted route)
 - C2: ``c2_tree_trunks.rst`` (the tree stage on a copy of R11's stitched database; slack, hold and
   overflow from a global route of the tree with 5 congestion iterations, before any repair; WNS is a
