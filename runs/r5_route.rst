@@ -1,5 +1,5 @@
 R5: second full run, with the ECO in the routing session
-=======================================================
+========================================================
 
 Run R5 took commit 97907ad from synthesis through the tree, global and detailed routing and the ECO, on 11 threads
 up to the tree and 14 from global routing on. Its changes against R4:

@@ -1,5 +1,5 @@
 R7: repairs before detailed routing, ECO by threshold-voltage swap, M7 within the deck
-=====================================================================================
+======================================================================================
 
 Run R7 took commit c3b286b from the floorplan through the tree and the route stage with its repairs and detailed
 routing, then the ECO stage of commit 551167a, the final stage and sign-off in all four modes, on 14 threads
