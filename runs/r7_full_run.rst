@@ -224,7 +224,7 @@ database. The own checks were then run directly on R7's final database by the sa
   288.4 to 432.7 ps).
 
 R7b: the ECO again, with its extraction apart
---------------------------------------------
+---------------------------------------------
 
 Run R7b took R7's routed database through the ECO stage of commit 2e6bbb1 (extraction in a session of its own), the
 final stage and both timing views, by hand in a build folder of its own (``flow/eco.tcl`` and ``flow/final.tcl``
@@ -249,7 +249,7 @@ routing      29 of 33 items fail, 944 markers in sign-off's       40 of 44 fail,
              count (R6: 1,071), all by the macro pins near x
              137 to 143 um and 107 to 111 um; 318 shorts
 drc          M4 may not bend 66, M4.S.1 40, M4.S.2 28, M5.S.2 8,  V1.M2.EN.2 18,383, M3.S.6 2,124 and others, 16
-             M6.S.2 4, V4 6, V5 2, V6 1; no M7.W.2               database wires missing from the GDS
+             M6.S.2 4, V4 6, V5 2, V6 1; no M7.W.2                database wires missing from the GDS
 lvs          112 shorts, VDD to VSS among them                    111 shorts and the 16 missing wires
 ===========  ===================================================  ===================================================
 
