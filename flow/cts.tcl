@@ -685,13 +685,17 @@ proc new_group {pins late} {
   upvar block block tops tops inner inner macro_boxes macro_boxes trunk_reach trunk_reach port_copies port_copies
   set net [[lindex $pins 0] getNet]
   set leaf_buffer [[$net getFirstOutput] getInst]
-  set registers 0
+  # a group moves its leaf buffer only when it is late and every load of that buffer, because a buffer that also
+  # drives buffers takes its whole subtree one level down. Any other group gets a copy, and an early copy can then
+  # hang below its own leaf buffer
+  set loads 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [register_pin $iterm]} {
-      incr registers
+    if {![$iterm isOutputSignal] && ![dummy_load $iterm]} {
+      incr loads
     }
   }
-  set whole [expr {[llength $pins] == $registers}]
+  set whole [expr {$late && [llength $pins] == $loads}]
+  set emptied [expr {!$late && [llength $pins] == $loads}]
   lassign [group_arrival $pins] arrival
   set below [expr {$arrival - [pin_arrival $leaf_buffer A max]}]
   set buffer ""
@@ -725,7 +729,7 @@ proc new_group {pins late} {
     lappend candidates $net
   }
   dict create pins $pins tap $tap x $x y $y leaf $net parent [[$leaf_buffer findITerm A] getNet] buffer $buffer \
-    candidates $candidates below $below \
+    emptied $emptied candidates $candidates below $below \
     missed 0.0 start {} best {} done 0
 }
 
@@ -801,14 +805,16 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # a group whose last try was not its best goes back to the best net, and a copy that found no better net than the
-# leaf's own gives its registers back
+# leaf's own gives its registers back. An early copy that emptied its leaf and found another inner net gives them back
+# too, and the leaf buffer takes that net, so that no buffer is left without loads
 set restored 0
 set moved 0
 dict for {key state} $group_state {
   lassign [dict get $state best] error net
   set tap [dict get $state tap]
   set buffer [dict get $state buffer]
-  if {$buffer ne "" && $net eq [dict get $state parent]} {
+  set emptied [expr {[dict get $state emptied] && $net ni [list [dict get $state leaf] [dict get $state parent]]}]
+  if {$buffer ne "" && ($net eq [dict get $state parent] || $emptied)} {
     foreach iterm [dict get $state pins] {
       $iterm disconnect
       $iterm connect [dict get $state leaf]
@@ -818,7 +824,8 @@ dict for {key state} $group_state {
     odb::dbNet_destroy $port_net
     incr port_copies -1
     incr restored
-    continue
+    if {!$emptied} continue
+    set tap [[[[dict get $state leaf] getFirstOutput] getInst] findITerm A]
   }
   if {[$tap getNet] ne $net} {
     $tap disconnect
