@@ -75,6 +75,8 @@ R13    92245e8  make signoff, R12's stages   detailed route  -19.1   -108.7   -8
                 to the tree, stopped in DR
 E4     92245e8  ECO stage on R11's route,    detailed route  n/a     n/a      n/a    n/a       n/a      n/a
                 stopped with R13
+T8     52bec0e  tree stage on R14's stitched  tree            +46.3   n/a      +4.4   n/a       n/a      n/a
+                database, port registers
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -126,6 +128,8 @@ Records:
 - T7: ``t7_route_options.rst`` (global-route options on R12's tree database, before repair)
 - R13 and E4: ``r13_route_run.rst`` (R13: slack from ``flow/grt_report.tcl`` on the final global route; the run
   stopped in its detailed route when the machine ran out of memory beside trial E4, the ECO stage on R11's route)
+- T8: ``t8_port_registers.rst`` (the tree stage's port-register moves on a copy of R14's stitched database;
+  slack is the stage's own on the placement estimate, setup before and hold after its repair)
 - H1: ``h1_hold_swap.rst`` (one round of hold repair by threshold-voltage swap on R11's extracted route)
 - C2: ``c2_tree_trunks.rst`` (the tree stage on a copy of R11's stitched database; slack, hold and
   overflow from a global route of the tree with 5 congestion iterations, before any repair; WNS is a
