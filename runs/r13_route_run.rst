@@ -13,8 +13,8 @@ The estimate global route (resistance-aware, 30 congestion iterations, ``flow/gr
 and read -7.2 ps of setup and -17.0 ps of hold before repair, the figures of trial T7 on the same database. The
 repairs then inserted 543 slew buffers, resized 53 and 39 cells for slew and setup, and put 614 hold buffers on 531
 hold endpoints under the 5 ps margin. Legalisation with the padding of one site placed every cell (largest move
-20.6 um). After the repairs the session read +102.2 ps of setup and +5.0 ps of hold, with 22,670 um2 of cells at
-58% of the core.
+20.6 um). After the repairs the session read +102.2 ps of setup and +5.0 ps of hold, with 22,670 um2 of cells and
+macros, 58% of the core (8,585 um2 of standard cells).
 
 The final global route ended without overflow after 31.3 minutes with 1,095,048 um of wire. Timing on it
 (``flow/grt_report.tcl``), against R12's final global route, which overflowed:

@@ -71,11 +71,11 @@ T6     7637299  R12's estimate, clock nets   global route    -247.5  -7,530   -1
                 on M4 to M7
 T7     7637299  R12's estimate, resistance-  global route    -7.2    -7.2     -17.0  0         n/a      n/a
                 aware global route
-R13    92245e8  make signoff, R12's stages   detailed route  -19.1   -108.7   -8.9   0         n/a      22,670
+R13    92245e8  make signoff, R12's stages   detailed route  -19.1   -108.7   -8.9   0         n/a      8,585
                 to the tree, stopped in DR
 E4     92245e8  ECO stage on R11's route,    detailed route  n/a     n/a      n/a    n/a       n/a      n/a
                 stopped with R13
-T8     52bec0e  tree stage on R14's stitched  tree            +46.3   n/a      +4.4   n/a       n/a      n/a
+T8     52bec0e  tree stage on R14's stitch   tree            +46.3   n/a      +4.4   n/a       n/a      n/a
                 database, port registers
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
