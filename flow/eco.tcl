@@ -80,8 +80,7 @@ proc faster_master {master} {
   set next [expr {$flavour eq "R" ? "L" : "SL"}]
   return [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
 }
-# the worst slack is read from the worst path, because the timer's own worst slack went wrong inside this loop on
-# R9's route (runs/e3_eco_guard.rst)
+# the worst slack is read from the worst path, because the timer's own worst slack can go wrong after cell swaps
 proc worst_path_slack {} {
   set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
   return [get_property $worst slack]

@@ -47,9 +47,9 @@ foreach mode $modes {
 source $platform/setRC.tcl
 
 # timing of every scene from the path search
-# the timer's own worst slack and total went wrong inside the swap loop (run R9) while its path search did not, so
-# every figure that the stage decides on or reports is read from paths. Each search frees the paths of the one
-# before, so a figure is read before the next search
+# the timer's own worst slack and total can go wrong after cell swaps while its path search does not, so every
+# figure that the stage decides on or reports is read from paths. Each search frees the paths of the one before, so
+# a figure is read before the next search
 proc scene_timing {scene delay} {
   set worst [lindex [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] 0]
   set worst [expr {$worst eq "" ? "none" : [format %.1f [get_property $worst slack]]}]
