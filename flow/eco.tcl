@@ -10,7 +10,7 @@ set build $::env(FLOW_BUILD)
 set ::env(ECO_DATABASE) route.odb
 set ::env(ECO_SPEF) eco_before.spef
 exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/eco_extract.tcl >@ stdout 2>@ stderr
-file delete $build/eco.odb $build/eco_placed.odb $build/eco_routed.odb
+file delete $build/eco.odb $build/eco_placed.odb $build/eco_routed.odb $build/eco_swapped.odb
 
 set eco_input route.odb
 set eco_spef eco_before.spef
@@ -35,25 +35,7 @@ foreach path_end [find_timing_paths -path_delay max -slack_max [expr {$setup_mar
 close $near
 
 # outlines, pins and connections before the swap
-proc cell_shape {master} {
-  set pins {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend pins [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return [list [$master getWidth] [$master getHeight] [lsort $pins]]
-}
-proc connections {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend pins [list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]]
-  }
-  return [lsort $pins]
-}
+source flow/eco_swap_procs.tcl
 set masters {}
 set connected {}
 foreach inst [$block getInsts] {
@@ -73,64 +55,6 @@ global_route -start_incremental
 # cells of another outline where the faster flavour is barred
 # the paths are read before any swap, since a swap frees the timer's paths
 # a test case may define its own vt_swap_setup before it reads this file (tests/cases/eco_bad_*.tcl)
-proc faster_master {master} {
-  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] - base flavour]} {
-    return NULL
-  }
-  set next [expr {$flavour eq "R" ? "L" : "SL"}]
-  return [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
-}
-# the worst slack is read from the worst path, because the timer's own worst slack can go wrong after cell swaps
-proc worst_path_slack {} {
-  set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
-  return [get_property $worst slack]
-}
-if {![llength [info procs vt_swap_setup]]} {
-  proc vt_swap_setup {margin hold_guard rounds} {
-    set swaps 0
-    for {set round 1} {$round <= $rounds} {incr round} {
-      set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 10000 -endpoint_path_count 1 \
-        -sort_by_slack]
-      if {![llength $ends]} break
-      # each path lists its pins from the endpoint back to the startpoint
-      set paths {}
-      foreach path_end $ends {
-        lappend paths [[$path_end path] pins]
-      }
-      set round_swaps 0
-      foreach pins $paths {
-        set endpoint [lindex $pins 0]
-        foreach pin $pins {
-          if {[get_property $endpoint slack_max] >= $margin} break
-          if {[get_property $pin direction] ne "output"} continue
-          set cell [get_cells -quiet -of_objects $pin]
-          if {$cell eq ""} continue
-          set inst [sta::sta_to_db_inst $cell]
-          if {[[$inst getMaster] isBlock]} continue
-          set net [[sta::sta_to_db_pin $pin] getNet]
-          if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-          set master [faster_master [$inst getMaster]]
-          if {$master eq "NULL"} continue
-          if {[get_property $pin slack_min] < $hold_guard} continue
-          # a swap that leaves the endpoint or the worst path worse is undone
-          set endpoint_slack [get_property $endpoint slack_max]
-          set worst [worst_path_slack]
-          set before [$inst getMaster]
-          $inst swapMaster $master
-          if {[get_property $endpoint slack_max] < $endpoint_slack || [worst_path_slack] < $worst} {
-            $inst swapMaster $before
-            continue
-          }
-          incr round_swaps
-        }
-      }
-      puts "eco: setup round $round, [llength $ends] endpoints under the margin, $round_swaps swaps to a faster flavour"
-      incr swaps $round_swaps
-      if {!$round_swaps} break
-    }
-    return $swaps
-  }
-}
 if {[catch {vt_swap_setup $setup_margin 15 4} message]} {
   puts "eco: setup repair stopped: $message"
 }
@@ -199,26 +123,7 @@ if {[catch {vt_swap_hold $hold_margin [expr {$setup_margin + 20}] 2} message]} {
   puts "eco: hold swap stopped: $message"
 }
 
-# every swapped cell must keep its outline, pins and nets, or the routed wires no longer meet them
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    error "eco: $name was added by the setup repair"
-  }
-  if {[dict get $connected $name] ne [connections $inst]} {
-    error "eco: the nets on the pins of $name changed"
-  }
-  set before [dict get $masters $name]
-  if {$before eq [$inst getMaster]} continue
-  if {[cell_shape $before] ne [cell_shape [$inst getMaster]]} {
-    error "eco: $name changed from [$before getName] to [[$inst getMaster] getName], whose outline or pins differ"
-  }
-  incr swapped
-}
-if {[llength [$block getInsts]] != [dict size $masters]} {
-  error "eco: the setup repair removed cells"
-}
+set swapped [swap_check $block $masters $connected]
 puts "eco: $swapped cells swapped to another threshold-voltage flavour"
 
 # hold repair on the extracted route
@@ -270,12 +175,13 @@ foreach net [$block getNets] {
 }
 write_db $build/eco_placed.odb
 
-# detailed route of the changed nets, extraction and the result in new sessions
+# detailed route of the changed nets, extraction, setup swaps and the result in new sessions
 # the routing session reads every net that kept its wires as routed and takes up only the others
 exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/eco_route.tcl >@ stdout 2>@ stderr
 set ::env(ECO_DATABASE) eco_routed.odb
 set ::env(ECO_SPEF) eco_after.spef
 exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/eco_extract.tcl >@ stdout 2>@ stderr
 set ::env(ECO_SETUP_MARGIN) $setup_margin
+exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/eco_final_swap.tcl >@ stdout 2>@ stderr
 exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/eco_report.tcl >@ stdout 2>@ stderr
-file copy -force $build/eco_routed.odb $build/eco.odb
+file copy -force $build/eco_swapped.odb $build/eco.odb

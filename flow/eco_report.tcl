@@ -1,5 +1,5 @@
 # the ECO's result in a session of its own, on the extraction of the new route (called from flow/eco.tcl)
-set eco_input eco_routed.odb
+set eco_input eco_swapped.odb
 set eco_spef eco_after.spef
 source flow/eco_setup.tcl
 set setup_margin $::env(ECO_SETUP_MARGIN)

@@ -104,7 +104,8 @@ ROUTE_INPUTS := $(FLOW_BUILD)/cts.odb flow/route.tcl flow/route_fit.tcl flow/rou
                 flow/grt_report.tcl \
                 $(STAGE_SDC)
 ECO_INPUTS := $(FLOW_BUILD)/route.odb flow/eco.tcl flow/eco_setup.tcl flow/eco_extract.tcl flow/eco_route.tcl \
-              flow/eco_report.tcl $(foreach mode,$(FLOW_MODES),constraints/$(mode).sdc) $(STAGE_SDC)
+              flow/eco_report.tcl flow/eco_swap_procs.tcl flow/eco_final_swap.tcl \
+              $(foreach mode,$(FLOW_MODES),constraints/$(mode).sdc) $(STAGE_SDC)
 FINAL_INPUTS := $(FLOW_BUILD)/eco.odb flow/final.tcl $(STAGE_SETUP)
 
 .PHONY: cts route eco final views grt-report
