@@ -63,62 +63,6 @@ if {[catch {vt_swap_setup $setup_margin 15 4} message]} {
 # each gate on a failing hold path, from the endpoint back, takes the next slower flavour while every path through
 # it keeps the setup margin and a guard, so that the buffers below are needed only where swaps cannot reach. A swap
 # changes no wire, where a hold buffer in the crowded columns of macro pins could not be routed
-proc slower_master {master} {
-  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] - base flavour]} {
-    return NULL
-  }
-  set next [expr {$flavour eq "SL" ? "L" : "R"}]
-  set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
-  if {$slower eq "NULL" || [cell_shape $master] ne [cell_shape $slower]} {
-    return NULL
-  }
-  return $slower
-}
-if {![llength [info procs vt_swap_hold]]} {
-  proc vt_swap_hold {margin setup_guard rounds} {
-    set swaps 0
-    for {set round 1} {$round <= $rounds} {incr round} {
-      set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 \
-        -sort_by_slack]
-      if {![llength $ends]} break
-      set paths {}
-      foreach path_end $ends {
-        lappend paths [[$path_end path] pins]
-      }
-      set round_swaps 0
-      foreach pins $paths {
-        set endpoint [lindex $pins 0]
-        foreach pin $pins {
-          if {[get_property $endpoint slack_min] >= $margin} break
-          if {[get_property $pin direction] ne "output"} continue
-          set cell [get_cells -quiet -of_objects $pin]
-          if {$cell eq ""} continue
-          set inst [sta::sta_to_db_inst $cell]
-          if {[[$inst getMaster] isBlock]} continue
-          set net [[sta::sta_to_db_pin $pin] getNet]
-          if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-          set master [slower_master [$inst getMaster]]
-          if {$master eq "NULL"} continue
-          if {[get_property $pin slack_max] < $setup_guard} continue
-          # a swap that leaves the endpoint's hold no better, or a path through the cell under the setup guard, is
-          # undone
-          set endpoint_slack [get_property $endpoint slack_min]
-          set before [$inst getMaster]
-          $inst swapMaster $master
-          if {[get_property $endpoint slack_min] <= $endpoint_slack || [get_property $pin slack_max] < $setup_guard} {
-            $inst swapMaster $before
-            continue
-          }
-          incr round_swaps
-        }
-      }
-      puts "eco: hold round $round, [llength $ends] endpoints under the margin, $round_swaps swaps to a slower flavour"
-      incr swaps $round_swaps
-      if {!$round_swaps} break
-    }
-    return $swaps
-  }
-}
 if {[catch {vt_swap_hold $hold_margin [expr {$setup_margin + 20}] 2} message]} {
   puts "eco: hold swap stopped: $message"
 }
@@ -182,6 +126,7 @@ set ::env(ECO_DATABASE) eco_routed.odb
 set ::env(ECO_SPEF) eco_after.spef
 exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/eco_extract.tcl >@ stdout 2>@ stderr
 set ::env(ECO_SETUP_MARGIN) $setup_margin
+set ::env(ECO_HOLD_MARGIN) $hold_margin
 exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/eco_final_swap.tcl >@ stdout 2>@ stderr
 exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/eco_report.tcl >@ stdout 2>@ stderr
 file copy -force $build/eco_swapped.odb $build/eco.odb

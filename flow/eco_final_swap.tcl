@@ -1,5 +1,5 @@
-# setup swaps on the extraction of the new route, in a session of its own (called from flow/eco.tcl)
-# rerouting the hold buffers' nets moves their neighbours' wires too, which costs some endpoints their margin. A swap
+# setup and hold swaps on the extraction of the new route, in a session of its own (called from flow/eco.tcl)
+# the new route's wires differ from those that the repairs saw, which costs some endpoints their margin. A swap
 # changes no wire, so the extraction still holds afterwards
 set eco_input eco_routed.odb
 set eco_spef eco_after.spef
@@ -19,7 +19,8 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M5-M7
 global_route -start_incremental
 
-set swaps [vt_swap_setup $setup_margin 15 4]
+set setup_swaps [vt_swap_setup $setup_margin 15 4]
+set hold_swaps [vt_swap_hold $::env(ECO_HOLD_MARGIN) [expr {$setup_margin + 20}] 2]
 set swapped [swap_check $block $masters $connected]
 puts "eco: $swapped cells swapped on the new route"
 write_db $build/eco_swapped.odb

@@ -78,6 +78,63 @@ if {![llength [info procs vt_swap_setup]]} {
   }
 }
 
+proc slower_master {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] - base flavour]} {
+    return NULL
+  }
+  set next [expr {$flavour eq "SL" ? "L" : "R"}]
+  set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
+  if {$slower eq "NULL" || [cell_shape $master] ne [cell_shape $slower]} {
+    return NULL
+  }
+  return $slower
+}
+if {![llength [info procs vt_swap_hold]]} {
+  proc vt_swap_hold {margin setup_guard rounds} {
+    set swaps 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+      set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 \
+        -sort_by_slack]
+      if {![llength $ends]} break
+      set paths {}
+      foreach path_end $ends {
+        lappend paths [[$path_end path] pins]
+      }
+      set round_swaps 0
+      foreach pins $paths {
+        set endpoint [lindex $pins 0]
+        foreach pin $pins {
+          if {[get_property $endpoint slack_min] >= $margin} break
+          if {[get_property $pin direction] ne "output"} continue
+          set cell [get_cells -quiet -of_objects $pin]
+          if {$cell eq ""} continue
+          set inst [sta::sta_to_db_inst $cell]
+          if {[[$inst getMaster] isBlock]} continue
+          set net [[sta::sta_to_db_pin $pin] getNet]
+          if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+          set master [slower_master [$inst getMaster]]
+          if {$master eq "NULL"} continue
+          if {[get_property $pin slack_max] < $setup_guard} continue
+          # a swap that leaves the endpoint's hold no better, or a path through the cell under the setup guard, is
+          # undone
+          set endpoint_slack [get_property $endpoint slack_min]
+          set before [$inst getMaster]
+          $inst swapMaster $master
+          if {[get_property $endpoint slack_min] <= $endpoint_slack || [get_property $pin slack_max] < $setup_guard} {
+            $inst swapMaster $before
+            continue
+          }
+          incr round_swaps
+        }
+      }
+      puts "eco: hold round $round, [llength $ends] endpoints under the margin, $round_swaps swaps to a slower flavour"
+      incr swaps $round_swaps
+      if {!$round_swaps} break
+    }
+    return $swaps
+  }
+}
+
 # every swapped cell must keep its outline, pins and nets, or the routed wires no longer meet them
 proc swap_check {block masters connected} {
   set swapped 0
