@@ -321,8 +321,7 @@ Floorplan review: run R11's route
 Run R11's detailed route converged on four markers that no pass removed. Each lies at the foot of a stacked macro in
 the centre column, where the lowest read pin of the upper macro (48 nm above its edge on M4) meets the M4 obstruction
 of the macro abutting it below. The same run's global route showed the tree stage's own edits hanging leaf buffers on
-distant trunk nets. The fixes below are in the flow but have not yet been taken through a full run, and no second
-reader has checked them yet.
+distant trunk nets. The fixes below were taken through run R14. No second reader has checked them.
 
 .. list-table::
    :header-rows: 1
@@ -340,8 +339,7 @@ reader has checked them yet.
      - high
      - Stacked macros keep a gap of 0.192 µm (four M4 tracks). The tag macros move down by 0.192 and 0.384 µm; the
        column stays within the frozen outline, and no pin moves.
-     - Floorplan stage only. Open until a detailed route shows no marker there (run R12 stopped at its global
-       route).
+     - Runs R14a and R14: the detailed route converged without a marker (R11: 4).
    * - R11-2
      - Found by run R11. The tree stage hangs port-register leaf buffers and the part copies of split leaves on
        trunk nets chosen by arrival alone, up to 120 µm away. ``clknet_4_4_0`` then had 19 loads from x 4 to
@@ -351,4 +349,6 @@ reader has checked them yet.
        since a012f22. In run R12 it gave 4,310 hold buffers, but the 30-iteration global route still detoured the
        45 µm trunk net ``clknet_0_clock_root10521_regs`` to 104.8 ps of wire at SS (12.9 ps on the placement
        estimate), and the skew behind it took 7,430 hold buffers in the route stage.
-     - Open. The trunks must keep short routes, or the tree must be balanced on routed parasitics.
+     - Both global routes of the route stage are resistance-aware since 92245e8 (trial T7: the trunk net at 5.9 ps
+       of wire). Runs R13 and R14a: final global route without overflow, -19.1 ps setup and -8.9 ps hold. Run R14,
+       with the port-register fix of trial T8: -4.6 ps and -2.5 ps.

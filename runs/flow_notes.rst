@@ -142,7 +142,13 @@ would take up every net through a congested cell. ``flow/eco.tcl`` therefore pas
 Trial H1 on R11's extracted route cleared a third of the endpoints under the hold margin by threshold-voltage swaps
 to slower flavours, with no setup loss, so ``flow/eco.tcl`` runs two rounds of them before its hold buffers. The
 result check allows an endpoint under the setup margin to lose up to 10 ps, since the reroute of the new nets moves
-their neighbours' wires. No run has yet taken the ECO through with these changes.
+their neighbours' wires.
+
+In R14a the swaps and 48 hold buffers left no setup endpoint under the margin on the routed database's extraction,
+but on the extraction of the new route 20 endpoints had lost their margin, the worst at -11.9 ps, and one had lost
+10.0 ps, so the result check stopped the stage. The stage now ends with a round of setup swaps in a session of its
+own on that extraction (``flow/eco_final_swap.tcl``), which changes no wire. On R14a's ECO route it made 11 swaps and
+left every mode with at least +5.0 ps of setup and +2.5 ps of hold (``r14_full_run.rst``).
 
 In R7 the extractor rewrote the wires of every net it read. All but 3 of 56,297 nets had other wire records after it,
 and sign-off found about 13,000 markers in each routing tile of that final database, against about 800 in R6's, most

@@ -77,6 +77,10 @@ E4     92245e8  ECO stage on R11's route,    detailed route  n/a     n/a      n/
                 stopped with R13
 T8     52bec0e  tree stage on R14's stitch   tree            +46.3   n/a      +4.4   n/a       n/a      n/a
                 database, port registers
+R14a   0ed4fd5  make signoff, clean clone,   detailed route  -11.9   -18.8    +2.5   0         0        n/a
+                ECO stopped by its guard
+R14    4690129  make signoff, clean clone,   GDS             +5.1    0        +4.1   0         0        8,402
+                tree fix, full ECO route
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -128,6 +132,8 @@ Records:
 - T7: ``t7_route_options.rst`` (global-route options on R12's tree database, before repair)
 - R13 and E4: ``r13_route_run.rst`` (R13: slack from ``flow/grt_report.tcl`` on the final global route; the run
   stopped in its detailed route when the machine ran out of memory beside trial E4, the ECO stage on R11's route)
+- R14a and R14: ``r14_full_run.rst`` (R14a: slack from the ECO's report session on its route; R14: sign-off slack
+  on the final database, markers of the router)
 - T8: ``t8_port_registers.rst`` (the tree stage's port-register moves on a copy of R14's stitched database;
   slack is the stage's own on the placement estimate, setup before and hold after its repair)
 - H1: ``h1_hold_swap.rst`` (one round of hold repair by threshold-voltage swap on R11's extracted route)
