@@ -8,9 +8,9 @@ inset by 2.16 µm on all sides. The redirect and update ports face the predictor
 the refill channel leaves from the west end, and APB, JTAG and scan are on the east end. The ports, registers, TAP
 instructions and the outcome of requests that meet are specified in the Interface document.
 
-The figures below come from run R11b (commit 886fc72), the latest run to GDS and sign-off. R11b is the sign-off of
-run R11's routed database without the ECO, so its hold was repaired only on the global route and its views are no
-release. The block is not signed off, and the items still open are listed in ``signoff/pending``. The SRAM macros have
+The figures below come from run R14, a ``make signoff`` from a clean clone whose ECO and final stage ran from
+commit 4690129. R14's sign-off ended with SIGNOFF FAIL, so the block is not signed off, and the items still open are
+listed in ``signoff/pending``. The SRAM macros have
 typical-only views, so all timing, power and drop figures here rest on them and are estimates.
 
 Pins
@@ -21,7 +21,7 @@ Along each edge the pins alternate between two layers, M5 and M7 on the north an
 west and east edges. Positions are measured from the die origin at the lower left corner, x along the north and
 south edges and y along the west and east edges.
 
-.. list-table:: Pins in R11b's final database
+.. list-table:: Pins in R14's final database
    :header-rows: 1
    :widths: 10 34 8 12 36
 
@@ -79,12 +79,12 @@ bits and ``dec_pc`` (x 273.8 to 308.7 µm), the middle carries ``dec_valid``, ``
 bottom through ``refill_rsp_data`` to ``refill_rst_n`` at the top. The east edge runs down from the APB clock and
 reset through the APB buses, JTAG and the test pins to ``scan_out`` at the bottom.
 
-The table is printed from a routed database by ``scripts/pin_edges.tcl``, here R11b's final database with
-``CHECK_DB=build/flow/final.odb openroad -exit -no_splash scripts/pin_edges.tcl``. The positions of single pins and
-of each slot within the decode buses were read from the PINS section of R11b's final DEF. They are the same as in
-R9, since the running read buses of R11 moved no port, and the edge of each interface is fixed by the requirements.
+The table is printed from a routed database by ``scripts/pin_edges.tcl``, here R14's final database with
+``CHECK_DB=build/flow/final.odb openroad -exit -no_splash scripts/pin_edges.tcl``. Every count, layer and span is
+the same as in R11b, and so are the single pins and buses that the script prints. The positions of each slot
+within the decode buses were read from the PINS section of R11b's final DEF and were not read again for R14.
 
-Signals inside the unit use M1 to M7, and M8 and M9 carry only the unit's power mesh. R11b's abstract closes M1 to
+Signals inside the unit use M1 to M7, and M8 and M9 carry only the unit's power mesh. R14's abstract closes M1 to
 M7 over the whole die and obstructs M8 only over the unit's 31 straps, so chip wiring passes around the unit on M1 to
 M7 and may cross it on M8 between the straps. On M9 the abstract holds only the bump pins and not the straps between
 them, so the chip must keep its own M9 wiring off the unit.
@@ -92,7 +92,7 @@ them, so the chip must keep its own M9 wiring off the unit.
 Clocks
 ======
 
-.. list-table:: Clocks, with the mean arrival at the unit's registers in R11b (estimate)
+.. list-table:: Clocks, with the mean arrival at the unit's registers in R14 (estimate)
    :header-rows: 1
    :widths: 10 12 48 30
 
@@ -103,15 +103,15 @@ Clocks
    * - ``clk``
      - 800 MHz
      - The 3.2 GHz memory data clock divided by four in the chip's clock generator
-     - 494.4, 386.6, 327.5
+     - 410.1, 306.7, 249.5
    * - ``pclk``
      - 100 MHz
      - The chip's APB clock
-     - 79.9, 58.6, 46.9
+     - 80.6, 58.8, 46.7
    * - ``tck``
      - 50 MHz
      - TCK of the chip's JTAG chain
-     - 243.6, 191.5, 162.7
+     - 235.4, 183.5, 155.1
 
 ``pclk`` and ``tck`` are asynchronous to ``clk`` and to each other. Inside the unit ``clk`` meets ``pclk`` only in
 the APB request and acknowledge handshake and the core reset flag, and meets ``tck`` only in the MBIST start level
@@ -125,9 +125,10 @@ registers on ``clk`` itself or with registers on the fast clock enabled once per
 rising edge, so that each transfer lasts one whole ``clk`` cycle.
 
 The mean arrival of a clock is the average latency of its registers' active edges, midway between early and late, as
-R11b's sign-off measured it in the func mode with the parasitics that it extracted. The unit's clock tree inserts
-390 to 733 ps on ``clk`` at SS and 256 to 564 ps at FF in R11b, as its Liberty views state for a rising edge
-(estimates). The spread is wide because R11's final global route detoured the clock trunks. The port budgets below
+it was measured on R14's final database in the func mode, with R14's SPEF and one OpenROAD session for each corner.
+The TT figures use the PDK's TT Liberty with the same extraction, since both SPEF files hold one extraction, and
+they agree with R14's sign-off. The unit's clock tree inserts 319 to 432 ps on ``clk`` at SS and 195 to 274 ps at
+FF in R14, as its Liberty views state for a rising edge (estimates). The port budgets below
 count from the mean arrival in the table, so the chip's tree must clock the neighbours' port registers at that
 arrival, or take the difference out of its budget.
 
@@ -143,12 +144,12 @@ A budget is the part of the cycle that the chip may use outside the unit. For an
 clock edge to the unit's pin, and for an output from the unit's pin to the neighbour's capture, including its setup.
 The budgets are set per port in the Interface document under Ports, and the constraints apply them with a maximum
 delay of the budget and a minimum of zero, counted from the mean clock arrival above. Inputs are driven in the
-constraints by a BUFx4_ASAP7_75t_L, and all ports carry a 5 fF load. In R11b every port has a buffer at the pin.
+constraints by a BUFx4_ASAP7_75t_L, and all ports carry a 5 fF load. In R14 every port has a buffer at the pin, as its sign-off found.
 The ports that are not registered on the unit's side are listed at the head of the Interface document. The one that
 matters most to the chip is ``dec_ready``, which drives the decode output register, the fetch queue's read pointer
 and bypass select and its entry clock gates directly.
 
-.. list-table:: Budgets and the unit's remaining margin in R11b (estimate)
+.. list-table:: Budgets and the unit's remaining margin in R14 (estimate)
    :header-rows: 1
    :widths: 14 8 16 31 31
 
@@ -160,60 +161,55 @@ and bypass select and its entry clock gates directly.
    * - Redirect
      - ``clk``
      - 600 ps, 600 ps
-     - 98.6, 232.7
-     - −107.9, 191.9
+     - 160.7, 374.6
+     - 10.7, 81.9
    * - Update
      - ``clk``
      - 600 ps, 600 ps
-     - 101.4, 269.6
-     - −74.3, 138.9
+     - 144.5, 313.7
+     - 13.9, 114.2
    * - Decode
      - ``clk``
      - 500 ps, 500 ps
-     - 66.1, 216.4
-     - 32.3, 30.8
+     - 79.3, 191.0
+     - 22.6, 35.5
    * - Refill
      - ``clk``
      - 550 ps, 450 ps
-     - 301.0, 384.2
-     - −29.5, 41.1
+     - 341.2, 477.2
+     - 13.6, 43.5
    * - APB
      - ``pclk``
      - 4 ns, 4 ns
-     - 5,478.5, 5,792.3
-     - 4.0, 44.0
+     - 5,434.3, 5,785.6
+     - 8.0, 43.5
    * - JTAG
      - ``tck``
      - 8 ns, 8 ns
-     - 11,541.9, 1,562.2
-     - 99.5, 10,179.5
+     - 11,564.9, 1,568.1
+     - 97.9, 10,175.3
    * - Scan, in shift
      - ``clk``
      - 4 ns, 4 ns
-     - 1,754.3, 1,754.3
-     - −13.0, 62.8
+     - 1,768.3, 1,768.3
+     - 17.6, 63.4
 
-Each margin is the worst slack of all paths from or to the interface's ports. It was read from R11b's final
-database in one OpenROAD session for each mode and corner, with the Liberty files and extracted parasitics of R11b's
-sign-off and the project's constraints for the mode, the functional rows in the func mode and the scan row in the
+Each margin is the worst slack of all paths from or to the interface's ports. It was read from R14's final
+database in one OpenROAD session for each mode and corner, with the PDK's Liberty files, R14's SPEF and the project's constraints for the mode, the functional rows in the func mode and the scan row in the
 shift mode. The figures agree with sign-off's endpoint report wherever that report lists a port path. A path from
 ``scan_en`` to ``scan_out`` counts on both sides of the scan row. Hold margins on the functional interfaces are
 smaller at FF than at SS.
 
-The thinnest setup margins are on ``dec_ready`` (66.1 ps), whose path ends at the fetch queue's entry clock gates,
-on ``redir_valid`` (98.6 ps) and on ``upd_valid`` (101.4 ps), which enable the redirect and update port registers.
+The thinnest setup margins are on ``dec_ready`` (79.3 ps), whose path ends at the fetch queue's entry clock gates,
+on ``upd_valid`` (144.5 ps) and on ``redir_valid`` (160.7 ps), which enable the redirect and update port registers.
 A neighbour that uses more than its budget on these ports takes the time from the unit's side of the cycle.
 
-The hold misses on the redirect, update and refill inputs at FF (worst on ``redir_target``, ``upd_a_block`` and
-``refill_req_credit``) and on ``scan_en`` in shift are open items of R11b. Until they are repaired, the neighbour
-must hold the redirect inputs for at least 108 ps past the unit's mean clock arrival, the update inputs for 75 ps,
-the refill inputs for 30 ps and ``scan_en`` for 13 ps. The clock-to-output delay of a neighbour's register clocked
-at that arrival normally covers the refill and scan figures, but not the redirect and update ones, which need delay
-on the chip's side until the repair.
+Every hold margin in R14 is positive, in both modes and at both corners, so no neighbour needs extra hold on the
+unit's inputs. The smallest are on ``apb_pwdata`` (8.0 ps at FF) and on ``redir_target`` (10.7 ps at FF).
 
 The reset inputs ``rst_n``, ``presetn`` and ``trst_n`` have no budget. The constraints bound each of them at
-1.25 ns from its pin with no hold check. At SS, R11b leaves at least 947 ps of that bound unused in the func mode
-(on ``trst_n``), and 251 ps in shift, where ``test_mode`` takes ``rst_n`` straight to the flip-flops.
+1.25 ns from its pin with no hold check. At SS, R14 leaves at least 941 ps of that bound unused in the func mode
+(on ``trst_n``), and 399 ps in shift, where ``test_mode`` takes ``rst_n`` straight to the flip-flops.
 
 The duties of the back end and the main predictor toward the unit, checking each group and training the target
 table, are given in the Interface document under Decode groups and Update port.
@@ -259,7 +255,7 @@ bumps on a 50 µm pitch, VDD and VSS in a checkerboard, onto the unit's mesh of 
 runs as VDD and VSS pairs every 7.14 µm with one pair centred on each bump row and column, and the M7 straps, the
 M5 and M6 grid and the M1 and M2 rails lie below it. Each bump is a pin of its net, a 2 µm wide box on that net's
 M9 strap of the pair under the bump, 1.6 µm beside the bump centre, 16 µm long and cut at the core edge. The bump
-pins of R11b's final database, as ``scripts/pin_edges.tcl`` prints them, lie on the centres below.
+pins of R14's final database, as ``scripts/pin_edges.tcl`` prints them, lie on the centres below.
 
 .. list-table:: Bump centres from the die origin
    :header-rows: 1
@@ -303,7 +299,7 @@ The grid of bumps is centred on the die centre (175.824, 58.59 µm), with 11 VDD
 placed so that the chip's bump array lands on these points with the same polarity. If it cannot be, the chip's
 grid has to carry the current to the unit's bump pins, and its drop then adds to the unit's as described below.
 
-.. list-table:: Power and static drop in R11b (estimate)
+.. list-table:: Power and static drop in R14 (estimate)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -311,39 +307,39 @@ grid has to carry the current to the unit's bump pins, and its drop then adds to
      - At the workload
      - At 1.25 times the workload
    * - Power, TT, sustained workload
-     - 68.3 mW
-     - 85.3 mW
+     - 67.0 mW
+     - 83.7 mW
    * - Current at 0.7 V
-     - 98 mA
-     - 122 mA
+     - 96 mA
+     - 120 mA
    * - Mean current per VDD bump, per VSS bump
-     - 8.9 mA, 9.8 mA
-     - 11.1 mA, 12.2 mA
+     - 8.7 mA, 9.6 mA
+     - 10.9 mA, 12.0 mA
    * - Worst static drop on VDD
-     - 1.91% (13.4 mV)
-     - 2.38% (16.7 mV)
+     - 1.84% (12.9 mV)
+     - 2.30% (16.1 mV)
    * - Worst static drop on VSS
-     - 2.38% (16.7 mV)
-     - 2.98% (20.8 mV)
+     - 2.02% (14.2 mV)
+     - 2.53% (17.7 mV)
    * - Limit per rail
      - 2.4% (16.8 mV)
      - 3% (21 mV)
 
-The power is R11b's sign-off figure for the sustained dual-port fetch workload of the testbench (4,664 ns, decode
+The power is R14's sign-off figure for the sustained dual-port fetch workload of the testbench (4,664 ns, decode
 always ready) at the typical corner, with 1.9 mW of leakage. Sign-off counts each macro's clock energy from its
 Liberty on top of the requirement's estimate of 1.5 mW for each 256x128 macro and 0.8 mW for each smaller one, so
 49.1 mW of the total is macro power where the requirement counts 16.8 mW. The grid is sized for the larger figure.
-The drop was solved by R11b's sign-off with ideal sources at the bump pins. Static drop is linear in current, so the
+The drop was solved by R14's sign-off with ideal sources at the bump pins. Static drop is linear in current, so the
 limit of 3% at 1.25 times the workload power is 2.4% at the workload power, and the column at 1.25 times is scaled
 from the measured one. The per-bump currents are the total divided by the bump count and not a solved distribution.
 
 The drop figures start at the bump pins. Everything above them (the bumps, the package and any grid of the chip
 between the bumps and the unit) is outside these figures. In a hierarchy the drops of the levels add, so the limit
-of 3% per rail has to be shared out between the levels. R11b's sign-off held the unit to the whole 3% as a flat
-block fed directly by its bumps. At 1.25 times the workload power it uses 2.38% on VDD and 2.98% on VSS, which
-leaves 0.62% (4.3 mV) on VDD and only 0.02% (0.2 mV) on VSS for any level above it. A chip that places a further
-level between the bumps and the unit must therefore agree a split of the limit that leaves the unit at least 2.38%
-on VDD and 2.98% on VSS, or the unit's grid has to be strengthened.
+of 3% per rail has to be shared out between the levels. R14's sign-off held the unit to the whole 3% as a flat
+block fed directly by its bumps. At 1.25 times the workload power it uses 2.30% on VDD and 2.53% on VSS, which
+leaves 0.70% (4.9 mV) on VDD and 0.47% (3.3 mV) on VSS for any level above it. A chip that places a further
+level between the bumps and the unit must therefore agree a split of the limit that leaves the unit at least 2.30%
+on VDD and 2.53% on VSS, or the unit's grid has to be strengthened.
 
 Test
 ====
@@ -403,7 +399,7 @@ Scan chains
 -----------
 
 Sixteen chains cover every flip-flop of the ``clk`` and ``pclk`` domains, except the first stages of the
-synchronizers and the TAP's registers. In R11b twelve chains have 711 scan flip-flops and four have 710, with
+synchronizers and the TAP's registers. In R14 twelve chains have 711 scan flip-flops and four have 710, with
 two lockup latches where chain 15 passes between ``clk`` and ``pclk``, as its chain file states. A full load or
 unload therefore takes 711 shift cycles, or 7.11 µs at 100 MHz. All scan flip-flops drive their scan output from QN,
 so a chain with an odd number of flip-flops returns the inverse of the bit shifted in. The chain file handed off
@@ -414,9 +410,9 @@ A chain test runs with ``test_mode`` at 1, ``rst_n`` and ``presetn`` at 1 (they 
 ``trst_n`` at 0 and the functional inputs at rest. ``scan_en`` is raised and the chains are shifted on the common
 100 MHz clock. For capture, ``scan_en`` is lowered and ``clk`` gives its two capture pulses at 800 MHz. The macros
 are black boxes to scan, and capture observes their inputs and controls the logic after their outputs through the
-bypass registers. R11b's scan shift simulation of the final netlist (zero delay, 903 shifts) passed on all 16
-chains with these settings. Capture was timed by R11b's sign-off in the capture mode, where setup misses by 203.7 ps
-at SS and hold by 133.0 ps at FF (estimates), and it was not simulated. No test patterns were generated and no fault
+bypass registers. R14's scan shift simulation of the final netlist (zero delay, 903 shifts) passed on all 16
+chains with these settings. Capture was timed by R14's sign-off in the capture mode, where setup is met by 7.4 ps at SS and hold by
+4.1 ps at FF (estimates), and it was not simulated. No test patterns were generated and no fault
 coverage was measured, because the installed tools include no ATPG.
 
 MBIST
@@ -429,9 +425,10 @@ the Interface document under TAP and MBIST. On a start the unit stops fetching a
 refill has returned both beats, so the L2 must go on answering requests during that time. The run itself takes
 2,560 ``clk`` cycles (3.2 µs), and after the start level falls the unit clears its tags and target table for 256
 cycles and resumes fetch with an empty cache. While MBIST waits for or owns the macros, ``redir_ready``,
-``upd_ready`` and ``dec_valid`` are low. In R11b, MBIST through the TAP passed in sign-off's gate-level simulation
-of the final netlist and in the project's own MBIST simulation of that netlist. In the mbist mode setup misses by
-165.3 ps at SS and hold by 133.0 ps at FF, and both are still open (estimates).
+``upd_ready`` and ``dec_valid`` are low. In R14, sign-off's gate-level simulation of the final
+netlist passed every test, and the project's own MBIST simulation of that netlist passed, once clean and once with a
+stuck bit in a macro of each type. In the mbist mode setup is met by 25.4 ps at SS and hold by 4.1 ps at FF
+(estimates).
 
 Hand-off views
 ==============
@@ -442,7 +439,7 @@ by OpenROAD from the final database, in a session of its own for the abstract, f
 the chain file, for the parasitics and the timing model of each corner and for the constraints of each mode. Each
 view is then read back by a tool that uses it. The sessions run four at a time (``VIEW_JOBS``). A view that fails
 its read-back is deleted and make stops. The log and summary lines of every read-back are kept in
-``build/views/read/``. R11b's views were made in this way by its ``make signoff``, and every read-back passed.
+``build/views/read/``. R14's views were made in this way by its ``make signoff``, and every read-back passed.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +463,7 @@ its read-back is deleted and make stops. The log and summary lines of every read
      - The same session as the abstract: a cell ``ifu`` with setup, hold and clock-to-output arcs.
    * - ``ifu.v``
      - Gate-level netlist of the final database, with scan and any ECO changes, without fillers and tap cells.
-       R11b's netlist has no ECO changes.
+       R14's netlist holds the ECO's changes.
      - OpenROAD, linked with the PDK's views of one corner and then with that corner's SPEF file, once for each
        corner.
    * - ``ifu_physical.v``
