@@ -540,6 +540,48 @@ foreach top $tree_tops {
 puts "cts: $moved_trunks trunk buffers set near their loads, $moved_loads loads moved to a nearer driver, $split_nets\
   nets split, $far_loads loads still more than [expr {$trunk_reach / $dbu}] um from their driver"
 
+# registers on inner tree nets
+# the tree builder hangs a register that no cluster took on a branch net, whose far end can break the clock-pin slew
+# limit, and clocks it one level early. Such a register joins the nearest leaf of its tree when that leaf lies
+# nearer than the branch's driver
+set joined 0
+foreach top $tree_tops {
+  set leaves {}
+  set inner {}
+  set queue [list $top]
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    set loads [buffer_loads $inst]
+    if {[llength $loads]} {
+      lappend inner $inst
+    } elseif {$inst ne $top} {
+      lappend leaves $inst
+    }
+    lappend queue {*}$loads
+  }
+  if {![llength $leaves]} continue
+  foreach inst $inner {
+    set net [output_net $inst]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![register_pin $iterm]} continue
+      set place [[$iterm getInst] getLocation]
+      set nearest ""
+      set shortest [length [$inst getLocation] $place]
+      foreach leaf $leaves {
+        if {[length [$leaf getLocation] $place] < $shortest} {
+          set shortest [length [$leaf getLocation] $place]
+          set nearest $leaf
+        }
+      }
+      if {$nearest eq ""} continue
+      $iterm disconnect
+      $iterm connect [output_net $nearest]
+      incr joined
+    }
+  }
+}
+puts "cts: $joined registers on inner tree nets joined their nearest leaf"
+
 # port registers on balanced leaves
 # a port register must clock within 62.5 ps of the mean arrival, and a leaf at the end of a long, loaded net arrives
 # late. Each group of port registers more than 25 ps off the mean at the slow corner moves, in up to four rounds, to
