@@ -1,7 +1,7 @@
-# ECO on the routed database
-# setup is repaired here only by threshold-voltage swaps, which change no wire, and hold by buffers whose nets alone
-# are routed again. Repairs that insert or resize cells run on the global route (flow/route.tcl), because here their
-# changed nets sent the router over every net again
+# ECO on the routed database, on its extracted parasitics
+# setup is repaired by threshold-voltage swaps, slew and capacitance by the resizer's design repair and hold by
+# swaps and buffers; the new cells are legalised around the held ones and every signal net is routed again on its
+# guides (flow/eco_route.tcl)
 set setup_margin 5
 set hold_margin 5
 
@@ -69,6 +69,17 @@ if {[catch {vt_swap_hold $hold_margin [expr {$setup_margin + 20}] 2} message]} {
 
 set swapped [swap_check $block $masters $connected]
 puts "eco: $swapped cells swapped to another threshold-voltage flavour"
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
+
+# slew and capacitance repair on the extracted route
+# the route stage repairs on the global route, where nets that the detailed router later detours or packs into
+# crowded bundles still look short; the extraction shows them. The new buffers' nets take a wire-load estimate until
+# the new session below routes and extracts them, and the hold buffers stay barred
+if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
+  puts "eco: slew repair stopped: $message"
+}
 
 # hold repair on the extracted route
 # the delay cells are open to this repair alone, and each new net takes a wire-load estimate until the new session
@@ -84,17 +95,23 @@ foreach inst [$block getInsts] {
     lappend inserted $inst
   }
 }
-puts "eco: [llength $inserted] cells inserted by the hold repair"
+puts "eco: [llength $inserted] cells inserted by the slew and hold repairs"
 
-# legal sites for the new cells
-# every cell that was there before is held, so only the new buffers move and no routed cell loses its wires
+# legal sites for the new and resized cells
+# every other cell is held, so that only the repairs' cells move
 set held {}
+set resized 0
 foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [$inst getMaster]} {
+    incr resized
+    continue
+  }
   if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus FIRM
     lappend held $inst
   }
 }
+puts "eco: $resized cells resized by the slew repair"
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED

@@ -14,6 +14,14 @@ foreach scene [get_scenes *] {
 }
 report_design_area >> $report
 
+# slew and capacitance limits in every scene
+set limits $build/reports/eco_limits.txt
+report_check_types -max_slew -max_capacitance -violators > $limits
+set file [open $limits]
+set over [regexp -all -line {VIOLATED} [read $file]]
+close $file
+puts "eco: $over slew and capacitance misses over all scenes on the extracted new route, listed in $limits"
+
 # setup against the routed database
 # rerouting the new nets moves their neighbours' wires too, so an endpoint under the margin may lose up to 10 ps. An
 # endpoint that loses more, or that was more than 50 ps over the margin before, rejects the database
