@@ -74,12 +74,17 @@ foreach inst [$block getInsts] {
 }
 
 # slew and capacitance repair on the extracted route
-# the route stage repairs on the global route, where nets that the detailed router later detours or packs into
-# crowded bundles still look short; the extraction shows them. The new buffers' nets take a wire-load estimate until
-# the new session below routes and extracts them, and the hold buffers stay barred
+# the route stage repairs on the global route, where nets that the detailed router later detours still look short;
+# the extraction shows them. The new buffers' nets take a wire-load estimate until the new session below routes and
+# extracts them, and the hold buffers stay barred
+# the resizer models a new wire at the platform's mean of 0.173 fF and 0.032 kohm per um, but the nets that miss here
+# run detoured, at 0.55 to 0.65 fF per um of their bounding box in R14's extraction; the repair models its wires at
+# 0.45 fF and 0.05 kohm per um, so that its buffers still hold when the new route detours their nets again
+set_wire_rc -signal -resistance 0.05 -capacitance 0.45
 if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
   puts "eco: slew repair stopped: $message"
 }
+source $platform/setRC.tcl
 
 # hold repair on the extracted route
 # the delay cells are open to this repair alone, and each new net takes a wire-load estimate until the new session
