@@ -60,6 +60,13 @@ In R9 the update port's registers on ``clknet_leaf_69`` were 51 ps late on the p
 sign-off, behind 67 ps of wire that runs back along the bank groups. ``flow/cts.tcl`` now moves each group of port
 registers that clocks more than 25 ps from the mean to an inner net of its tree that brings it nearer the mean.
 
+The tree builder hangs a register that no cluster takes on a branch net. In R14 such a register of fetch-queue entry
+3 sat 82 um from the buffer of an 11-sink branch net and saw 122.9 ps of clock slew at TT (171 ps at SS on the
+placement estimate), and entries 6 and 11 had the same at 170 and 157 ps on the estimate. ``flow/cts.tcl`` now moves
+a register on an inner net to the nearest leaf of its tree when that leaf lies nearer than the branch's driver. On a
+copy of R14's stitched database the step moved 4 registers, and the worst register clock pin read 46 ps at SS on the
+placement estimate.
+
 Route
 -----
 
@@ -149,6 +156,14 @@ but on the extraction of the new route 20 endpoints had lost their margin, the w
 10.0 ps, so the result check stopped the stage. The stage now ends with a round of setup swaps in a session of its
 own on that extraction (``flow/eco_final_swap.tcl``), which changes no wire. On R14a's ECO route it made 11 swaps and
 left every mode with at least +5.0 ps of setup and +2.5 ps of hold (``r14_full_run.rst``).
+
+R14 left 956 pins over the slew limit at SS, all on nets that the route stage's repair had passed on the global route
+estimate. The worst of them ran 300 to 435 um in the detailed route against a bounding box of 120 to 140 um, at 0.55
+to 0.65 fF per um of box, where the platform's wire model gives 0.173 fF per um; most are driven by the route stage's
+own repeaters and placement's buffers. ``flow/eco.tcl`` now runs the resizer's design repair on the extracted route
+after the swaps, with its new wires modelled at 0.45 fF and 0.05 kohm per um. On R14's route it found 818 slew and 4
+capacitance misses and put 1,859 buffers in 814 nets, where with the platform's model it put 655; legalising moved
+no cell more than 20.4 um. The new nets are routed with all others in the stage's full detailed route.
 
 In R7 the extractor rewrote the wires of every net it read. All but 3 of 56,297 nets had other wire records after it,
 and sign-off found about 13,000 markers in each routing tile of that final database, against about 800 in R6's, most
