@@ -82,7 +82,9 @@ reset through the APB buses, JTAG and the test pins to ``scan_out`` at the botto
 The table is printed from a routed database by ``scripts/pin_edges.tcl``, here R14's final database with
 ``CHECK_DB=build/flow/final.odb openroad -exit -no_splash scripts/pin_edges.tcl``. Every count, layer and span is
 the same as in R11b, and so are the single pins and buses that the script prints. The positions of each slot
-within the decode buses were read from the PINS section of R11b's final DEF and were not read again for R14.
+within the decode buses were read from the PINS section of R14's final DEF: slot *n* of ``dec_instr`` and its four
+``dec_predecode`` bits follow one another, slots 0 to 3 from x 273.804 to 300.752 µm and slots 4 to 7 from x
+312.636 to 339.600 µm.
 
 Signals inside the unit use M1 to M7, and M8 and M9 carry only the unit's power mesh. R14's abstract closes M1 to
 M7 over the whole die and obstructs M8 only over the unit's 31 straps, so chip wiring passes around the unit on M1 to
