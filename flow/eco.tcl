@@ -45,10 +45,8 @@ foreach inst [$block getInsts] {
 
 # global router state
 # the global router follows every cell change, and with no state loaded it stopped the session on the first swap. An
-# incremental start loads its state from the routed guides, and its end reroutes the nets that the repairs changed.
-# The layers and their capacity are the route stage's, since with the stock capacity the guides of the repairs' nets
-# kept no room for pin access, and R15's ECO route still had 434 markers after 14 passes, most on M6 over the macros
-source flow/route_layers.tcl
+# incremental start loads its state from the routed guides, and its end reroutes the nets that the hold repair changed
+set_routing_layers -signal M2-M7 -clock M5-M7
 global_route -start_incremental
 
 # setup repair by threshold-voltage swap
