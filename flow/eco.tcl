@@ -1,7 +1,7 @@
 # ECO on the routed database, on its extracted parasitics
-# setup is repaired by threshold-voltage swaps, slew and capacitance by the resizer's design repair and hold by
-# swaps and buffers; the new cells are legalised around the held ones and every signal net is routed again on its
-# guides (flow/eco_route.tcl)
+# setup is repaired by threshold-voltage swaps and hold by swaps and buffers; the new cells are legalised around the
+# held ones and every signal net is routed again on its guides (flow/eco_route.tcl). Slew is not repaired here: the
+# buffers of a design repair on the extracted route left a detailed route that did not converge in R15 and trial E6
 set setup_margin 5
 set hold_margin 5
 
@@ -73,19 +73,6 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
 
-# slew and capacitance repair on the extracted route
-# the route stage repairs on the global route, where nets that the detailed router later detours still look short;
-# the extraction shows them. The new buffers' nets take a wire-load estimate until the new session below routes and
-# extracts them, and the hold buffers stay barred
-# the resizer models a new wire at the platform's mean of 0.173 fF and 0.032 kohm per um, but the nets that miss here
-# run detoured, at 0.55 to 0.65 fF per um of their bounding box in R14's extraction; the repair models its wires at
-# 0.45 fF and 0.05 kohm per um, so that its buffers still hold when the new route detours their nets again
-set_wire_rc -signal -resistance 0.05 -capacitance 0.45
-if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
-  puts "eco: slew repair stopped: $message"
-}
-source $platform/setRC.tcl
-
 # hold repair on the extracted route
 # the delay cells are open to this repair alone, and each new net takes a wire-load estimate until the new session
 # below routes and extracts it
@@ -100,7 +87,7 @@ foreach inst [$block getInsts] {
     lappend inserted $inst
   }
 }
-puts "eco: [llength $inserted] cells inserted by the slew and hold repairs"
+puts "eco: [llength $inserted] cells inserted by the hold repair"
 
 # legal sites for the new and resized cells
 # every other cell is held, so that only the repairs' cells move
@@ -116,7 +103,7 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-puts "eco: $resized cells resized by the slew repair"
+puts "eco: $resized cells resized by the hold repair"
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
