@@ -160,10 +160,10 @@ left every mode with at least +5.0 ps of setup and +2.5 ps of hold (``r14_full_r
 R14 left 956 pins over the slew limit at SS, all on nets that the route stage's repair had passed on the global route
 estimate. The worst of them ran 300 to 435 um in the detailed route against a bounding box of 120 to 140 um, at 0.55
 to 0.65 fF per um of box, where the platform's wire model gives 0.173 fF per um; most are driven by the route stage's
-own repeaters and placement's buffers. ``flow/eco.tcl`` now runs the resizer's design repair on the extracted route
-after the swaps, with its new wires modelled at 0.45 fF and 0.05 kohm per um. On R14's route it found 818 slew and 4
-capacitance misses and put 1,859 buffers in 814 nets, where with the platform's model it put 655; legalising moved
-no cell more than 20.4 um. The new nets are routed with all others in the stage's full detailed route.
+own repeaters and placement's buffers. A design repair on the extracted route in the ECO (R15 and trial E6,
+``r15_full_run.rst``) found their misses, but its buffers (1,747 with wires modelled at 0.45 fF per um, 621 with the
+platform's model) left a detailed route that still had 434 and 1,477 markers when it was stopped, where the ECO route
+without them converges in 12 passes. The ECO therefore repairs no slew.
 
 In R7 the extractor rewrote the wires of every net it read. All but 3 of 56,297 nets had other wire records after it,
 and sign-off found about 13,000 markers in each routing tile of that final database, against about 800 in R6's, most

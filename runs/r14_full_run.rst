@@ -137,8 +137,8 @@ Open after R14
 
 Slew: 956 pins at SS, on nets driven by placement's buffers (worst ``_49233_/A`` and ``place6917/A``). The route
 stage repairs slew only on the global-route estimate, and the ECO has no slew repair on the extracted route. The
-capacitance miss is on ``u_front.u_redirect_port.pc[4]``. Clock-pin slew: three sinks of the gated leaf of fetch
-queue entry 3 at 122.9 ps at TT, which the tree stage already left at 171.0 ps on its estimate (trial T8). No release
+capacitance miss is on ``u_front.u_redirect_port.pc[4]``. Clock-pin slew: three clock pins over the limit, the worst
+at 122.9 ps at TT on a branch net of fetch-queue entry 3's gated tree (first described as a leaf; see R15's record), which the tree stage already left at 171.0 ps on its estimate (trial T8). No release
 run was made. Every figure rests on the typical-only SRAM views and is an estimate.
 
 .. image:: r14_route.png

@@ -81,6 +81,18 @@ R14a   0ed4fd5  make signoff, clean clone,   detailed route  -11.9   -18.8    +2
                 ECO stopped by its guard
 R14    4690129  make signoff, clean clone,   GDS             +5.1    0        +4.1   0         0        8,402
                 tree fix, full ECO route
+T9     2fbe58d  tree stage on R14's stitch   tree            n/a     n/a      n/a    n/a       n/a      n/a
+                database, branch registers
+E5a    4fdca82  ECO slew repair on R14's     global route    n/a     n/a      n/a    n/a       n/a      n/a
+                route, to its placement
+R15    df6fef1  make signoff, clean clone,   detailed route  -129.0  -1,463   -18.5  0         434      n/a
+                ECO route stopped
+E5     df6fef1  global route of R15's ECO    global route    n/a     n/a      n/a    1,401     n/a      n/a
+                placement, changed nets
+R15b   3ccf13e  R15's ECO again, route       detailed route  -129.0  -1,463   -18.5  n/a       10,797   n/a
+                stage's capacity, stopped
+E6     df6fef1  R15's ECO, platform wire     detailed route  -129.0  -1,463   -18.5  n/a       954      n/a
+                model, stopped
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -134,6 +146,9 @@ Records:
   stopped in its detailed route when the machine ran out of memory beside trial E4, the ECO stage on R11's route)
 - R14a and R14: ``r14_full_run.rst`` (R14a: slack from the ECO's report session on its route; R14: sign-off slack
   on the final database, markers of the router)
+- T9, E5a, R15, E5, R15b and E6: ``r15_full_run.rst`` (T9: clock-pin slew on the placement estimate; E5a: the ECO
+  up to its placement on R14's route, no slack; R15, R15b and E6: slack and hold from the ECO's extraction of R15's
+  route, before any change, and the ECO route's markers when it was stopped; E5: overflow of the changed nets alone)
 - T8: ``t8_port_registers.rst`` (the tree stage's port-register moves on a copy of R14's stitched database;
   slack is the stage's own on the placement estimate, setup before and hold after its repair)
 - H1: ``h1_hold_swap.rst`` (one round of hold repair by threshold-voltage swap on R11's extracted route)

@@ -35,8 +35,13 @@ run again, so the tree stage and all after it ran from commit 4170124, and the E
 commit 4690129. Sign-off ended "SIGNOFF FAIL ifu (not signed off): 24 passed; failed: routing, slack; open: clocks,
 electrical", where routing and slack failed only because their pending rows no longer failed. Those rows are now
 removed, so the same result reads OPEN on clocks and electrical. Every power, drop and timing figure rests on the
-typical-only SRAM views and is an estimate. The head of the repository differs from 4690129 only in records and
-documents.
+typical-only SRAM views and is an estimate.
+
+The head of the repository differs from 4690129 in the tree stage, which now moves each register that the tree
+builder hung on a branch net to the nearest leaf of its tree (commit 2fbe58d, trial T9), in the ECO's count of slew
+and capacitance misses, and in records and documents. No full run of the head has been made. Run R15
+(`runs/r15_full_run.rst`), `make signoff` from a clean clone with the tree change and a slew repair in the ECO, was
+stopped in its ECO route with 434 markers after 14 passes; that slew repair has been taken out again.
 
 ## Targets and results
 
@@ -57,7 +62,7 @@ documents.
 | no control output unknown after reset, four-state, on the final netlist | passes on the final netlist (956 cycles) | R14, own check |
 | March C- on 14 macros, per-macro fail bit through the TAP, on the final netlist | passes in sign-off's gate simulation (24 of 24); the own check on the final netlist passes clean, and a stuck bit in one macro of each type sets exactly that macro's fail bit (bits 7, 8 and 13) | R14 |
 | static IR drop within 2.4% at the workload power (3% at 1.25 times) | 2.02% (14.2 mV) at 67.0 mW, with the bump centres as sources; estimate; met | R14, 4690129 |
-| clock tree | port-register skew passes; clock-pin slew 122.9 ps at TT against 60 ps on 3 of 11,445 pins (gated leaf of fetch-queue entry 3), not met; `clk` latency 323.7 to 475.2 ps at SS (placement estimate) | R14, 4690129 |
+| clock tree | port-register skew passes; clock-pin slew 122.9 ps at TT against 60 ps on 3 of 11,445 pins (a branch net of fetch-queue entry 3's gated tree), not met; `clk` latency 323.7 to 475.2 ps at SS (placement estimate) | R14, 4690129 |
 | every crossing and asynchronous input with a listed scheme; no unlisted latch | crossings and structure pass on the final netlist | R14 |
 | netlist equal to the synthesized one and to the RTL | equiv and rtl pass on the final netlist | R14 |
 | bench, coverage, mutants | bench 17 of 17 items; coverage (97.6% lines, 94.3% branches) and mutants (93.3%) pass, with the survivors listed in `runs/m1_mutants.rst` | R14 sign-off |
@@ -76,9 +81,14 @@ search and a new session).
 
 Open, by class:
 
-- Electrical: 956 pins over the slew limit at SS and one over the capacitance limit in R14. The route stage repairs
-  slew only on the global-route estimate, and the ECO stage has no slew repair on the extracted route.
-- Clocks: three sinks of the gated leaf of fetch-queue entry 3 see 122.9 ps of clock slew at TT (limit 60 ps).
+- Electrical: 956 pins over the slew limit at SS and one over the capacitance limit in R14. The missing nets run 2.5
+  to 3 times their bounding box over the macro columns, where M6 alone runs along the strip, so the route stage's
+  repair on the global-route estimate does not see them. A slew repair in the ECO on the extracted route found them,
+  but its buffers gave detailed routes that did not converge (R15: 1,747 buffers, 434 markers after 14 passes;
+  trial E6: 621 buffers, 1,477 markers after 7 passes), and it is not in the flow.
+- Clocks: three clock pins over the 60 ps slew limit at TT in R14, the worst at 122.9 ps on a branch net of
+  fetch-queue entry 3's gated tree. The tree stage of the head moves such registers to a leaf (worst register clock pin 45.9 ps at SS on
+  the placement estimate, trial T9); no sign-off run has judged it yet.
 - The release: the block is not signed off, so no release has been made and no tag set. No `--release` run was made.
 
 Routing, DRC, LVS and slack in every mode and corner pass in R14, as do the port-register skew and all own checks.
@@ -107,7 +117,7 @@ and KLayout. The protocol models also need Rumur (Debian package `rumur`).
 | `python3 scripts/guide_map.py build/flow/route.guide FILE.png` | occupancy of the global route's guides against the tracks, as a PNG |
 | `make grt-report` | timing on the global route, from the database that the route stage writes on the way |
 | `scripts/endpoint_slack.tcl`, `scripts/slack_gap.py` | endpoint slacks of a database on its guides or an extracted SPEF, and the gap between two such lists (record K1) |
-| `make cts route eco final views` | clock tree with a leaf-buffer copy for each macro clock pin, registers that the tree builder hung on a branch net moved to their nearest leaf, the chains in leaf order and the port registers on leaves near the mean arrival, routing with slew, setup and hold repair on the global route, the ECO (threshold-voltage swaps for setup and hold, slew and capacitance repair and hold buffers on the extracted route, every signal net routed again on its guides, and a last round of setup and hold swaps on the new route's extraction), final database with GDS, netlists, parasitics, abstract, chain file and timing views |
+| `make cts route eco final views` | clock tree with a leaf-buffer copy for each macro clock pin, registers that the tree builder hung on a branch net moved to their nearest leaf, the chains in leaf order and the port registers on leaves near the mean arrival, routing with slew, setup and hold repair on the global route, the ECO (threshold-voltage swaps for setup and hold and hold buffers on the extracted route, every signal net routed again on its guides, and a last round of setup and hold swaps on the new route's extraction), final database with GDS, netlists, parasitics, abstract, chain file and timing views |
 | `make eco-swap-check` | the ECO stage on the routed database with a repair that resizes a buffer (`tests/cases/eco_bad_swap.tcl`); passes when the stage stops on the changed outline |
 | `make own-checks CHECK_STAGE=final` | the project's own checks (scan shift, four-state netlist run, SLVT share, utilization, chains, hold buffers, clock tree) on the final database; `stitch` is the default stage |
 | `make signoff` | everything to GDS, then `signoff run signoff/ifu.toml --record` (figures to `runs/signoff.csv`) and the own checks on the final database |
