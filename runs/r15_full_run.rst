@@ -43,8 +43,8 @@ Trial E5a (the ECO's slew repair on R14's route)
 ------------------------------------------------
 
 ``flow/eco.tcl`` of commit 4fdca82, cut after its placement database, on R14's routed database with 4 threads; then
-the same with the wire model of df6fef1, reusing the first trial's extraction of that database. Both found 818 slew and 4 capacitance misses
-in 814 nets and resized 189 drivers:
+the same with the wire model of df6fef1, reusing the first trial's extraction of that
+database. Both found 818 slew and 4 capacitance misses in 814 nets and resized 189 drivers:
 
 ================================  ======================  ======================
                                   platform model          0.45 fF, 0.05 kohm/um
@@ -110,9 +110,9 @@ net then fell slowly, and its passes grew longer (markers after each pass, from 
     34603  11523  10797  4003  3233  2417  2007  1857  1560  1334  927  757  603  505
 
 Passes 12 and 13 took 12.7 and 11.2 minutes, and pass 14 was at 434 markers when the run was stopped, after 100
-minutes of routing, since at that pace it would not have ended within the session. R14's ECO route, with 48 hold
-buffers and no slew repair, had converged in 35 minutes. Pass 12's markers were 556 shorts, 513 end-of-line
-keep-outs, 189 spacing and 177 cut-spacing markers, on M6 (592), M3 (239), M4 and M5 (203 each), and 615 of the 1,595
+minutes of routing, since at that pace it would not have ended within the session. R14's ECO route, with 73 new
+cells from its hold repair and no slew repair, had converged in 35 minutes. Pass 8's markers were 556 shorts, 513 end-of-line
+keep-outs, 189 spacing and 177 cut-spacing markers, on M6 (592), M3 (239), M4 and M5 (203 each), and 615 of the 1,560
 lay in one 20 um square at x 100 to 120 um and y 60 to 80 um, over the east edge of bank group 1's low macro and its
 channel; nearly all the rest lay over the upper part of group 1 and the centre column (x 100 to 210 um).
 
@@ -139,7 +139,7 @@ reused, 12 threads, run alone. The swaps and the hold repair were those of R15; 
 pass of the full detailed route, against R15 and R14's ECO route:
 
 =====  ==================  ==================  ==================
-pass   E6 (621 buffers)    R15 (1,747)         R14 (48 hold only)
+pass   E6 (621 buffers)    R15 (1,747)         R14 (73 hold cells)
 =====  ==================  ==================  ==================
 0      31,436              34,603              24,231
 1      9,985               11,523              5,332
@@ -148,15 +148,17 @@ pass   E6 (621 buffers)    R15 (1,747)         R14 (48 hold only)
 =====  ==================  ==================  ==================
 
 After pass 9 E6 had 873 markers, and it was stopped there, about 50 minutes into its route; R14's ECO route had ended
-without a marker after pass 11. Neither slew repair could therefore be judged on an extracted route. The ECO's slew repair was taken out of the flow (commit bb8455d), and
-the head's ECO is R14's with the result session's count of slew and capacitance misses.
+without a marker after pass 11. Neither slew repair could therefore be judged on an extracted route. The ECO's slew
+repair was taken out of the flow (commit bb8455d), and the head's ECO is R14's with the result session's count of
+slew and capacitance misses.
 
 What the slow route suggests
 ----------------------------
 
-This is read from the markers, the overflow of trial E5 and the nets' lengths, and has not been tested. The slew misses of R14 and R15 lie on nets that the final global route detours over the macro columns, where M6 is
-the only layer that runs along the strip. Buffering them in the ECO splits each such net into two or three, but every
+This is read from the markers, the overflow of trial E5 and the nets' lengths, and has not been tested. The
+slew misses of R14 and R15 lie on nets that the final global route detours over the macro columns, where M6 is the
+only layer that runs along the strip. Buffering them in the ECO splits each such net into two or three, but every
 part must still cross the same columns on M6, and the buffers add pin access and vias in group 1's channel, where
-pass 12's markers gathered. The route stage's own global route (zero overflow) had no room left for that. A repair that
+pass 8's markers gathered. The route stage's own global route (zero overflow) had no room left for that. A repair that
 holds would then have to either shorten those nets before the final global route (repair on a global route that
 already carries the detours) or take them off M6 over the columns.
