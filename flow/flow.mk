@@ -101,7 +101,7 @@ check-constraints: $(FLOW_BUILD)/stitch.odb
 STAGE_SDC := constraints/func.sdc constraints/clocks.tcl constraints/derates.tcl constraints/ports.tcl
 CTS_INPUTS := $(FLOW_BUILD)/stitch.odb flow/cts.tcl $(STAGE_SDC)
 ROUTE_INPUTS := $(FLOW_BUILD)/cts.odb flow/route.tcl flow/route_fit.tcl flow/route_setup.tcl flow/route_layers.tcl flow/grt_estimate.tcl \
-                flow/grt_report.tcl \
+                flow/grt_report.tcl flow/route_repair.tcl flow/route_regrt.tcl flow/route_detail.tcl \
                 $(STAGE_SDC)
 ECO_INPUTS := $(FLOW_BUILD)/route.odb flow/eco.tcl flow/eco_setup.tcl flow/eco_extract.tcl flow/eco_route.tcl \
               flow/eco_report.tcl flow/eco_swap_procs.tcl flow/eco_final_swap.tcl \
@@ -128,9 +128,14 @@ $(FLOW_BUILD)/final.sum: $(FINAL_INPUTS) FORCE
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.sum
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/cts.log
 
-# the global-route database, repaired, is written on the way
+# sessions: repairs and a first global route, two rounds of slew repair each on a global route's parasitics, and
+# the global route that the detailed router follows with the detailed route; grt.odb is written on the way
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.sum
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route.log
+	ROUTE_REPAIR_ROUND=1 $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route_repair_1.log
+	$(OPENROAD) flow/route_regrt.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route_regrt.log
+	ROUTE_REPAIR_ROUND=2 $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route_repair_2.log
+	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route_detail.log
 
 # timing on the global route, in a session of its own from the database that the route stage writes on the way
 grt-report: $(FLOW_BUILD)/reports/grt.txt

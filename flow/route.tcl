@@ -61,30 +61,8 @@ file delete -force $build/reports/congestion.rpt
 # otherwise gave them (105 ps of wire on a 45 um trunk net against 6 ps)
 global_route -congestion_iterations 30 -resistance_aware -allow_congestion -congestion_report_file $build/reports/congestion.rpt \
   -verbose
-write_guides $build/route.guide
-write_db $build/grt.odb
+write_db $build/grt_first.odb
 source flow/route_fit.tcl
-set congested [congested_regions $build/reports/congestion.rpt]
-if {$congested > 0} {
-  error "route: global route overflows in $congested regions ($build/reports/congestion.rpt), so no detailed route"
-}
-puts "route: global route without overflow"
-
-# global-route timing
-# the report on the global route runs in a session of its own (flow/grt_report.tcl, reading grt.odb), because an
-# estimate here leaves the estimator tracking net changes, and a repair after a net change then stopped with EST-0104.
-# It runs before the detailed route, so that the log shows the timing that the router starts from
-exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/grt_report.tcl >@ stdout 2>@ stderr
-
-# antennas
-# the asap7 technology LEF states no antenna rules, so this check is expected to find nothing
-check_antennas -report_file $build/reports/grt_antennas.txt
-
-# detailed route
-# the router runs until it converges
-detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
-  -drc_report_iter_step 4 -verbose 1
-check_antennas -report_file $build/reports/route_antennas.txt
-report_design_area
-
-write_db $build/route.odb
+puts "route: first global route, [congested_regions $build/reports/congestion.rpt] congested regions"
+# the slew repair on this route's parasitics (flow/route_repair.tcl) and the global route that the detailed router
+# follows, which must fit (flow/route_detail.tcl), run in sessions of their own, called by make
