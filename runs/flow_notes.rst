@@ -114,6 +114,15 @@ its resistance-aware layer assignment kept the same net at 5.9 ps without overfl
 global routes of the stage use it. In R13 the final global route then fitted and read -19.1 ps of setup and -8.9 ps
 of hold (``r13_route_run.rst``).
 
+R15's final global route carried 563 pins over the 320 ps slew limit at SS, most on nets driven by placement's
+buffers, where the repairs had read the estimate session's route. The congestion passes send some long nets round the
+crowded rows over the macro columns, and which nets they detour changes with every repair. Trial S1 on R15's route
+database repaired slew on the final route's parasitics, which inserted 994 buffers in 550 nets, and a new global route
+of the repaired design had no overflow, 1,085,705 um of wire (1,099,181 before) and 150 pins over the limit, of which
+141 were on nets that had met it before. A second round inserted 290 buffers in 179 nets. The stage now runs both
+rounds, each in a session of its own (``flow/route_repair.tcl``, ``flow/route_regrt.tcl``), and the detailed router
+follows a third global route (``flow/route_detail.tcl``).
+
 In R5 a repair after a net change stopped with EST-0104, because an estimate made in the route session had left the
 estimator tracking net changes. The report on the global route runs in a session of its own
 (``flow/grt_report.tcl``).

@@ -117,7 +117,7 @@ and KLayout. The protocol models also need Rumur (Debian package `rumur`).
 | `python3 scripts/guide_map.py build/flow/route.guide FILE.png` | occupancy of the global route's guides against the tracks, as a PNG |
 | `make grt-report` | timing on the global route, from the database that the route stage writes on the way |
 | `scripts/endpoint_slack.tcl`, `scripts/slack_gap.py` | endpoint slacks of a database on its guides or an extracted SPEF, and the gap between two such lists (record K1) |
-| `make cts route eco final views` | clock tree with a leaf-buffer copy for each macro clock pin, registers that the tree builder hung on a branch net moved to their nearest leaf, the chains in leaf order and the port registers on leaves near the mean arrival, routing with slew, setup and hold repair on the global route, the ECO (threshold-voltage swaps for setup and hold and hold buffers on the extracted route, every signal net routed again on its guides, and a last round of setup and hold swaps on the new route's extraction), final database with GDS, netlists, parasitics, abstract, chain file and timing views |
+| `make cts route eco final views` | clock tree with a leaf-buffer copy for each macro clock pin, registers that the tree builder hung on a branch net moved to their nearest leaf, the chains in leaf order and the port registers on leaves near the mean arrival, routing with slew, setup and hold repair on the estimate session's global route and two more rounds of slew repair, each on a global route of the repaired design, the ECO (threshold-voltage swaps for setup and hold and hold buffers on the extracted route, every signal net routed again on its guides, and a last round of setup and hold swaps on the new route's extraction), final database with GDS, netlists, parasitics, abstract, chain file and timing views |
 | `make eco-swap-check` | the ECO stage on the routed database with a repair that resizes a buffer (`tests/cases/eco_bad_swap.tcl`); passes when the stage stops on the changed outline |
 | `make own-checks CHECK_STAGE=final` | the project's own checks (scan shift, four-state netlist run, SLVT share, utilization, chains, hold buffers, clock tree) on the final database; `stitch` is the default stage |
 | `make signoff` | everything to GDS, then `signoff run signoff/ifu.toml --record` (figures to `runs/signoff.csv`) and the own checks on the final database |
