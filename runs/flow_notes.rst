@@ -116,7 +116,7 @@ of hold (``r13_route_run.rst``).
 
 R15's final global route carried 563 pins over the 320 ps slew limit at SS, most on nets driven by placement's
 buffers, where the repairs had read the estimate session's route. The congestion passes send some long nets round the
-crowded rows over the macro columns, and which nets they detour changes with every repair. Trial S1 on R15's route
+crowded rows over the macro columns, and which nets they detour changes with every repair. Trial T10 on R15's route
 database repaired slew on the final route's parasitics, which inserted 994 buffers in 550 nets, and a new global route
 of the repaired design had no overflow, 1,085,705 um of wire (1,099,181 before) and 150 pins over the limit, of which
 141 were on nets that had met it before. A second round inserted 290 buffers in 179 nets. The stage now runs both

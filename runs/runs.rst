@@ -93,6 +93,8 @@ R15b   3ccf13e  R15's ECO again, route       detailed route  -129.0  -1,463   -1
                 stage's capacity, stopped
 E6     df6fef1  R15's ECO, platform wire     detailed route  -129.0  -1,463   -18.5  n/a       954      n/a
                 model, stopped
+T10    bb24895  slew repair, two rounds, on  global route    +6.2    0        +0.2   0         n/a      n/a
+                R15's final global route
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -149,6 +151,7 @@ Records:
 - T9, E5a, R15, E5, R15b and E6: ``r15_full_run.rst`` (T9: clock-pin slew on the placement estimate; E5a: the ECO
   up to its placement on R14's route, no slack; R15, R15b and E6: slack and hold from the ECO's extraction of R15's
   route, before any change, and the ECO route's markers when it was stopped; E5: overflow of the changed nets alone)
+- T10: ``t10_route_slew.rst`` (slack, hold and overflow on the global route after the second round)
 - T8: ``t8_port_registers.rst`` (the tree stage's port-register moves on a copy of R14's stitched database;
   slack is the stage's own on the placement estimate, setup before and hold after its repair)
 - H1: ``h1_hold_swap.rst`` (one round of hold repair by threshold-voltage swap on R11's extracted route)
