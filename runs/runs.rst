@@ -95,6 +95,8 @@ E6     df6fef1  R15's ECO, platform wire     detailed route  -129.0  -1,463   -1
                 model, stopped
 T10    bb24895  slew repair, two rounds, on  global route    +6.2    0        +0.2   0         n/a      n/a
                 R15's final global route
+R16    bb24895  make signoff, clean clone,   GDS             +6.5    0        +1.5   0         0        8,705
+                slew repair, global routes
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -151,6 +153,7 @@ Records:
 - T9, E5a, R15, E5, R15b and E6: ``r15_full_run.rst`` (T9: clock-pin slew on the placement estimate; E5a: the ECO
   up to its placement on R14's route, no slack; R15, R15b and E6: slack and hold from the ECO's extraction of R15's
   route, before any change, and the ECO route's markers when it was stopped; E5: overflow of the changed nets alone)
+- R16: ``r16_full_run.rst`` (sign-off slack on the final database, hold at FF; markers of the router)
 - T10: ``t10_route_slew.rst`` (slack, hold and overflow on the global route after the second round)
 - T8: ``t8_port_registers.rst`` (the tree stage's port-register moves on a copy of R14's stitched database;
   slack is the stage's own on the placement estimate, setup before and hold after its repair)
