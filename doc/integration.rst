@@ -9,9 +9,14 @@ the refill channel leaves from the west end, and APB, JTAG and scan are on the e
 instructions and the outcome of requests that meet are specified in the Interface document.
 
 The figures below come from run R14, a ``make signoff`` from a clean clone whose ECO and final stage ran from
-commit 4690129. R14's sign-off ended with SIGNOFF FAIL, so the block is not signed off, and the items still open are
-listed in ``signoff/pending``. The SRAM macros have
-typical-only views, so all timing, power and drop figures here rest on them and are estimates.
+commit 4690129, and were not measured again on later runs. The views that the release hands over come from run R16
+(commit bb24895), whose tree stage also moves the registers that the tree builder hung on a branch net to a leaf,
+whose route stage adds two rounds of slew repair, and whose floorplan, pins, grid and ECO are R14's. R16's sign-off figures for the items below are: power 67.05 mW at TT on the workload; static drop
+1.84% (12.9 mV) on VDD and 1.98% (13.9 mV) on VSS; setup +6.5 ps in func and +13.5 ps in capture at SS; hold +1.5 ps
+at FF; the 947 ``clk`` port registers within 35.7 ps of the mean arrival of 408.5 ps at SS; the same 16 chains of
+710 or 711 scan flip-flops with 2 lockup latches. Neither run is signed off, and the items still open are listed in
+``signoff/pending``. The SRAM macros have typical-only views, so all timing, power and drop figures here rest on them
+and are estimates.
 
 Pins
 ====

@@ -138,6 +138,10 @@ On R6's routed database, with no global-router state loaded, the ECO session sto
 in the router's dirty-net callback. ``flow/eco.tcl`` starts an incremental global route first, which loads that state
 from the routed database's guides in seconds.
 
+R16's route stage left 120 slew misses after extraction. Trial E7 put the ECO's slew repair back on R16's route:
+its 140 buffers routed to no marker in six passes, where R15's 1,747 and E6's 621 had not converged, but 88 misses
+remained, 25 of them on nets that the new route detoured. The repair is not in the flow (``e7_eco_slew.rst``).
+
 In R7 the resizer's own swap move also took cells of another outline where the same cell's faster flavour is barred
 (``HB2xp67_ASAP7_75t_L`` to ``BUFx2_ASAP7_75t_SL``), which the outline check of ``flow/eco.tcl`` caught. The stage
 uses its own swap loop instead.

@@ -97,6 +97,10 @@ T10    bb24895  slew repair, two rounds, on  global route    +6.2    0        +0
                 R15's final global route
 R16    bb24895  make signoff, clean clone,   GDS             +6.5    0        +1.5   0         0        8,705
                 slew repair, global routes
+L1     ee8bdc8  release run on R16's final   GDS             +6.5    0        +1.5   0         0        8,705
+                database, FAIL electrical
+E7     none     ECO slew repair on R16's     detailed route  +5.3    0        +0.7   n/a       0        n/a
+                route, 140 buffers
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -154,6 +158,8 @@ Records:
   up to its placement on R14's route, no slack; R15, R15b and E6: slack and hold from the ECO's extraction of R15's
   route, before any change, and the ECO route's markers when it was stopped; E5: overflow of the changed nets alone)
 - R16: ``r16_full_run.rst`` (sign-off slack on the final database, hold at FF; markers of the router)
+- L1: ``l1_release_run.rst`` (``--release`` on R16's final database; sign-off slack, hold at FF)
+- E7: ``e7_eco_slew.rst`` (slack and hold from the ECO's result session on its extracted route, hold at FF)
 - T10: ``t10_route_slew.rst`` (slack, hold and overflow on the global route after the second round)
 - T8: ``t8_port_registers.rst`` (the tree stage's port-register moves on a copy of R14's stitched database;
   slack is the stage's own on the placement estimate, setup before and hold after its repair)

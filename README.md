@@ -7,7 +7,7 @@ pair from the one two before. The unit holds 14 SRAM macros, a two-line fill buf
 a fetch queue of 16 entries, an APB3 register block, an IEEE 1149.1 TAP and a March C- MBIST engine, and is
 implemented flat in ASAP7 as the level `ifu`.
 
-![routed layout of run R14: macros grey, cells by threshold-voltage flavour](runs/r14_route.png)
+![routed layout of run R16: macros grey, cells by threshold-voltage flavour](runs/r16_route.png)
 
 The strip holds four bank groups of two data macros each, with the tag and target-table macros in the centre column
 and the read slices of each group in its channel. The cell band runs along the south edge under the macros, with the
@@ -28,70 +28,62 @@ test. Two changes have been made since:
 
 The outline stays as frozen.
 
-The figures below come from run R14 (record `runs/r14_full_run.rst`), `make signoff` from a clean clone of
-0ed4fd5 beside the locked limits with an empty build folder. Its ECO stage stopped twice, first on its own result
-guard and then on a router stop (DRT-1231). Each time the clone was pulled to the commit with the fix and make was
-run again, so the tree stage and all after it ran from commit 4170124, and the ECO stage and all after it from
-commit 4690129. Sign-off ended "SIGNOFF FAIL ifu (not signed off): 24 passed; failed: routing, slack; open: clocks,
-electrical", where routing and slack failed only because their pending rows no longer failed. Those rows are now
-removed, so the same result reads OPEN on clocks and electrical. Every power, drop and timing figure rests on the
-typical-only SRAM views and is an estimate.
+The figures below come from run R16 (record `runs/r16_full_run.rst`), `make signoff` from a clean clone of
+bb24895 beside the locked limits with an empty build folder, in one pass. Sign-off ended "SIGNOFF FAIL ifu (not
+signed off): 26 passed; failed: clocks; open: electrical", where clocks failed only because its pending row no longer
+failed. That row is now removed, so the same result reads OPEN on electrical alone. Every own check passed on the
+final database. Every power, drop and timing figure rests on the typical-only SRAM views and is an estimate.
 
-The head of the repository differs from 4690129 in the tree stage, which now moves each register that the tree
-builder hung on a branch net to the nearest leaf of its tree (commit 2fbe58d, trial T9), in the ECO's count of slew
-and capacitance misses, and in records and documents. No full run of the head has been made. Run R15
-(`runs/r15_full_run.rst`), `make signoff` from a clean clone with the tree change and a slew repair in the ECO, was
-stopped in its ECO route with 434 markers after 14 passes; that slew repair has been taken out again.
+The head of the repository differs from bb24895 in `signoff/pending`, records and documents; no stage input differs.
 
 ## Targets and results
 
 | target (specification) | measured | run, commit |
 | --- | --- | --- |
-| one group per cycle on the sustained workload (1000 per 1000 cycles) | 1000 | R14 sign-off, bench `+test=workload` |
-| redirect to first group within 8 cycles | 6 edges | R14 sign-off |
-| 800 MHz, setup at SS 0.63 V 100 C, 40 ps uncertainty, 5% OCV | +5.1 ps in func, +7.4 ps in capture, +25.4 ps in mbist, +399.3 ps in shift; estimate; met | R14, 4690129 |
-| hold at SS and FF, 10 ps uncertainty | +4.1 ps at FF and +19.1 ps at SS in every mode; estimate; met | R14, 4690129 |
-| port budgets (redirect, update 600 ps; decode 500 ps; refill 550/450 ps; APB 4 ns; JTAG 8 ns) | in every mode's SDC from the mean clock arrival; sdc, constrained and exceptions pass; the skew of the `clk` port registers passes | R14, 4690129 |
-| four modes: func, shift, capture, mbist | one SDC each; all four timed by sign-off on the routed, extracted layout | R14, 4690129 |
-| about 50,000 cells | 44,179 at synthesis of the running buses, 52,410 placed; 46,240 at the frozen RTL | R14, 4690129; 454a89b |
-| 3:1 outline at 53% starting utilization, fixed at RTL freeze | die 351.648 x 117.180 um (41,206 um2, 3.001:1), core 39,199 um2 at 53.1%; 57.81% placed, 52.70% at the start | R14, frozen at 454a89b |
-| signal routing on M1 to M7, power from bumps on a 50 um pitch | M2 to M7 signals, 961,346 um; global route without overflow; detailed route and ECO route without a marker; routing, drc and lvs pass | R14, 4690129 |
-| SLVT at most 28% of cells | 7.1% of 52,410 cells | R14, own check |
-| hold buffers under 10% of cell area | 4,807 buffers, 350.5 of 8,401.6 um2 of cells, 4.17% | R14, own check |
-| 16 chains within 10 flip-flops, lockups at clock changes | 16 chains of 710 or 711 scan flip-flops, 2 lockup latches at the clk and pclk crossings, in clock-leaf order; scan shift passes on every chain of the final netlist (903 shifts) | R14, own checks |
-| no control output unknown after reset, four-state, on the final netlist | passes on the final netlist (956 cycles) | R14, own check |
-| March C- on 14 macros, per-macro fail bit through the TAP, on the final netlist | passes in sign-off's gate simulation (24 of 24); the own check on the final netlist passes clean, and a stuck bit in one macro of each type sets exactly that macro's fail bit (bits 7, 8 and 13) | R14 |
-| static IR drop within 2.4% at the workload power (3% at 1.25 times) | 2.02% (14.2 mV) at 67.0 mW, with the bump centres as sources; estimate; met | R14, 4690129 |
-| clock tree | port-register skew passes; clock-pin slew 122.9 ps at TT against 60 ps on 3 of 11,445 pins (a branch net of fetch-queue entry 3's gated tree), not met; `clk` latency 323.7 to 475.2 ps at SS (placement estimate) | R14, 4690129 |
-| every crossing and asynchronous input with a listed scheme; no unlisted latch | crossings and structure pass on the final netlist | R14 |
-| netlist equal to the synthesized one and to the RTL | equiv and rtl pass on the final netlist | R14 |
-| bench, coverage, mutants | bench 17 of 17 items; coverage (97.6% lines, 94.3% branches) and mutants (93.3%) pass, with the survivors listed in `runs/m1_mutants.rst` | R14 sign-off |
-| slew, capacitance and port buffers | 956 pins over the 320 ps slew limit at SS, worst 975.3 ps, on nets driven by placement's buffers; 1 pin over the capacitance limit (50.0 fF against 46.1); every port buffered; not met | R14, 4690129 |
-| DRC and LVS clean | DRC passes (no class beyond a stock block's) and LVS passes | R14, 4690129 |
+| one group per cycle on the sustained workload (1000 per 1000 cycles) | 1000 | R16 sign-off, bench `+test=workload` |
+| redirect to first group within 8 cycles | 6 edges | R16 sign-off |
+| 800 MHz, setup at SS 0.63 V 100 C, 40 ps uncertainty, 5% OCV | +6.5 ps in func, +13.5 ps in capture, +52.2 ps in mbist, +408.7 ps in shift; estimate; met | R16, bb24895 |
+| hold at SS and FF, 10 ps uncertainty | +1.5 ps at FF, +11.4 ps at TT and +21.3 ps at SS in every mode; estimate; met | R16, bb24895 |
+| port budgets (redirect, update 600 ps; decode 500 ps; refill 550/450 ps; APB 4 ns; JTAG 8 ns) | in every mode's SDC from the mean clock arrival; sdc, constrained and exceptions pass; the 947 `clk` port registers within 35.7 ps of the mean at SS (limit 62.5 ps) | R16, bb24895 |
+| four modes: func, shift, capture, mbist | one SDC each; all four timed by sign-off on the routed, extracted layout | R16, bb24895 |
+| about 50,000 cells | 44,179 at synthesis of the running buses, 53,569 placed; 46,240 at the frozen RTL | R16, bb24895; 454a89b |
+| 3:1 outline at 53% starting utilization, fixed at RTL freeze | die 351.648 x 117.180 um (41,206 um2, 3.001:1), core 39,199 um2 at 53.1%; 58.58% placed, 52.70% at the start | R16, frozen at 454a89b |
+| signal routing on M1 to M7, power from bumps on a 50 um pitch | M2 to M7 signals, 955,818 um; three global routes without overflow; detailed route and ECO route without a marker; routing, drc and lvs pass | R16, bb24895 |
+| SLVT at most 28% of cells | 6.9% of 53,569 cells | R16, own check |
+| hold buffers under 10% of cell area | 4,707 buffers, 343.2 of 8,704.8 um2 of cells, 3.94% | R16, own check |
+| 16 chains within 10 flip-flops, lockups at clock changes | 16 chains of 710 or 711 scan flip-flops, 2 lockup latches at the clk and pclk crossings, in clock-leaf order; scan shift passes on every chain of the final netlist (903 shifts) | R16, own checks |
+| no control output unknown after reset, four-state, on the final netlist | passes on the final netlist (956 cycles) | R16, own check |
+| March C- on 14 macros, per-macro fail bit through the TAP, on the final netlist | passes in sign-off's gate simulation (24 of 24); the own check on the final netlist passes clean, and a stuck bit in one macro of each type sets exactly that macro's fail bit (bits 7, 8 and 13) | R16 |
+| static IR drop within 2.4% at the workload power (3% at 1.25 times) | 1.98% VSS and 1.84% VDD (13.9 mV) at 67.05 mW, with the bump centres as sources; estimate; met | R16, bb24895 |
+| clock tree | clock-pin slew 46.4 ps at TT (limit 60 ps), 0 of 11,445 pins over; port-register skew passes; `clk` latency 323.7 to 478.5 ps at SS (placement estimate); met | R16, bb24895 |
+| every crossing and asynchronous input with a listed scheme; no unlisted latch | crossings and structure pass on the final netlist | R16 |
+| netlist equal to the synthesized one and to the RTL | equiv and rtl pass on the final netlist | R16 |
+| bench, coverage, mutants | bench 17 of 17 items; coverage (97.6% lines, 94.3% branches) and mutants (93.3%) pass, with the survivors listed in `runs/m1_mutants.rst` | R16 sign-off |
+| slew, capacitance and port buffers | 120 pins over the 320 ps slew limit at SS (62 at TT, 57 at FF), worst 559.9 ps, on long nets over the macro columns; no pin over the capacitance limit; every port buffered; not met | R16, bb24895 |
+| DRC and LVS clean | DRC passes (no class beyond a stock block's) and LVS passes | R16, bb24895 |
 
 ## What is closed and what is open
 
-Closed: routing, DRC, LVS and timing of R14, the specification and review table (`doc/`), protocol models of the refill channel and the fill pipeline
-(`model/`), the RTL (`rtl/`), the self-checking testbench with its reference model (`tb/`), the constraints for all
-four modes (`constraints/`), the flow through placement, scan stitching and the clock tree (`flow/`), the
-hand-off views with a read-back each (`make views`; R14's views all read back), MBIST through the TAP
-on a gate-level netlist (`make mbist-netlist`, record `runs/b1_mbist_netlist.rst`), and a smallest reproduction of
-the timer's wrong worst slack after cell swaps (record `runs/e3_eco_guard.rst`; the ECO decides only from the path
-search and a new session).
+Closed: routing, DRC, LVS, timing in every mode and corner, clocks, IR drop and power of R16, and every own check on
+its final database; the specification and review table (`doc/`), protocol models of the refill channel and the
+fill pipeline (`model/`), the RTL (`rtl/`), the self-checking testbench with its reference model (`tb/`), the
+constraints for all four modes (`constraints/`), the flow (`flow/`), the hand-off views with a read-back each
+(`make views`; R16's views all read back), MBIST through the TAP on the final netlist (own check of R16), and a
+smallest reproduction of the timer's wrong worst slack after cell swaps (record `runs/e3_eco_guard.rst`; the ECO
+decides only from the path search and a new session).
 
-Open, by class:
+Open:
 
-- Electrical: 956 pins over the slew limit at SS and one over the capacitance limit in R14. The missing nets run 2.5
-  to 3 times their bounding box over the macro columns, where M6 alone runs along the strip, so the route stage's
-  repair on the global-route estimate does not see them. A slew repair in the ECO on the extracted route found them,
-  but its buffers gave detailed routes that did not converge (R15: 1,747 buffers, 434 markers after 14 passes;
-  trial E6: 621 buffers, 1,477 markers after 7 passes), and it is not in the flow.
-- Clocks: three clock pins over the 60 ps slew limit at TT in R14, the worst at 122.9 ps on a branch net of
-  fetch-queue entry 3's gated tree. The tree stage of the head moves such registers to a leaf (worst register clock pin 45.9 ps at SS on
-  the placement estimate, trial T9); no sign-off run has judged it yet.
-- The release: the block is not signed off, so no release has been made and no tag set. No `--release` run was made.
-
-Routing, DRC, LVS and slack in every mode and corner pass in R14, as do the port-register skew and all own checks.
+- Electrical: 120 pins over the 320 ps slew limit at SS (62 at TT, 57 at FF) in R16, worst 559.9 ps; no pin over
+  the capacitance limit (R14: 956 pins and one). The route stage repairs slew on two global routes of the repaired
+  design, but the detailed router still detours some long nets over the macro columns, where M6 alone runs along the
+  strip. Three attempts have missed this limit: the ECO's slew repair on the extracted route with 1,747 buffers (R15)
+  and with 621 (trial E6), whose detailed routes did not converge, and the route stage's repair on global routes
+  (R16). A fourth, the ECO's slew repair with 140 buffers on R16's route (trial E7, not in the flow), converged
+  in its detailed route but left 88 pins over, 25 of them newly detoured.
+- The release: `signoff run signoff/ifu.toml --release` on R16's final database (record `runs/l1_release_run.rst`)
+  ended "SIGNOFF FAIL ifu (not signed off): 28 passed; failed: electrical", on the same 120 pins. The block is not
+  signed off, so no commit is tagged `v1.0`; the hand-off is R16's final database and views with that verdict.
 
 Review row RV2-3 (the logic between the macros, observed through the wrapper bypass registers) stays open: its
 stuck-at coverage is not measured. No installed tool measures it; the served package fault-dft reached 82.8% on one
