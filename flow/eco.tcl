@@ -1,19 +1,42 @@
 # ECO on the routed database, on its extracted parasitics
-# setup is repaired by threshold-voltage swaps and hold by swaps and buffers; the new cells are legalised around the
-# held ones and every signal net is routed again on its guides (flow/eco_route.tcl). Slew is not repaired here: the
-# buffers of a design repair on the extracted route left a detailed route that did not converge in R15 and trial E6
+# slew and capacitance are repaired first, on the extracted route (flow/eco_slew.tcl); setup is then repaired by
+# threshold-voltage swaps and hold by swaps and buffers; the new cells are legalised around the held ones and the
+# nets that the repairs changed are routed again on their guides (flow/eco_route.tcl). Slew misses that the new
+# route leaves are repaired in further rounds, each routing only the nets that it changed
 set setup_margin 5
 set hold_margin 5
+set slew_rounds 3
+set openroad [list openroad -exit -no_splash -threads $::env(FLOW_THREADS)]
 
 # extracted parasitics, from a session of their own, since the extractor rewrites the wires
 set build $::env(FLOW_BUILD)
-set ::env(ECO_DATABASE) route.odb
-set ::env(ECO_SPEF) eco_before.spef
-exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/eco_extract.tcl >@ stdout 2>@ stderr
-file delete $build/eco.odb $build/eco_placed.odb $build/eco_routed.odb $build/eco_swapped.odb
+proc eco_extract_run {database spef} {
+  set ::env(ECO_DATABASE) $database
+  set ::env(ECO_SPEF) $spef
+  exec {*}$::openroad flow/eco_extract.tcl >@ stdout 2>@ stderr
+}
+foreach name [glob -nocomplain -directory $build eco*.odb eco*.spef] {
+  file delete $name
+}
+eco_extract_run route.odb eco_before.spef
 
-set eco_input route.odb
-set eco_spef eco_before.spef
+# slew repair rounds, each in a session of its own; the result is the count of pins over the limit that it read
+proc slew_round {round input spef output} {
+  set ::env(ECO_SLEW_ROUND) $round
+  set ::env(ECO_SLEW_INPUT) $input
+  set ::env(ECO_SLEW_SPEF) $spef
+  set ::env(ECO_SLEW_OUTPUT) $output
+  exec {*}$::openroad flow/eco_slew.tcl >@ stdout 2>@ stderr
+  set file [open $::build/reports/eco_slew_round_$round.txt]
+  set over [regexp -all {VIOLATED} [read $file]]
+  close $file
+  return $over
+}
+slew_round 1 route.odb eco_before.spef eco_slew_1.odb
+eco_extract_run eco_slew_1.odb eco_slew_1.spef
+
+set eco_input eco_slew_1.odb
+set eco_spef eco_slew_1.spef
 source flow/eco_setup.tcl
 file mkdir $build/reports
 set block [ord::get_db_block]
@@ -21,7 +44,7 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
 set report $build/reports/eco.txt
 set channel [open $report w]
-timing_table "eco: routed database, extracted" $channel
+timing_table "eco: routed database after the first slew repair, extracted" $channel
 close $channel
 
 # setup endpoints near the margin
@@ -34,8 +57,11 @@ foreach path_end [find_timing_paths -path_delay max -slack_max [expr {$setup_mar
 }
 close $near
 
-# outlines, pins and connections before the swap
+# outlines, pins and connections before the swap, and the pins of every net and place of every cell
 source flow/eco_swap_procs.tcl
+source flow/eco_nets.tcl
+set pins_before [eco_net_pins $block]
+set cells_before [eco_cell_places $block]
 set masters {}
 set connected {}
 foreach inst [$block getInsts] {
@@ -126,16 +152,74 @@ foreach net [$block getNets] {
     $net rename [$net getName]_net
   }
 }
+# nets whose pins changed, or whose cells changed or moved, and the nets beside them lose their wires
+lassign [eco_unwire $block $pins_before $cells_before] changed beside unwired
+puts "eco: $changed nets changed and $beside beside them, $unwired wires removed"
 write_db $build/eco_placed.odb
 
-# detailed route of the changed nets, extraction, setup swaps and the result in new sessions
-# the routing session reads every net that kept its wires as routed and takes up only the others
-exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/eco_route.tcl >@ stdout 2>@ stderr
-set ::env(ECO_DATABASE) eco_routed.odb
-set ::env(ECO_SPEF) eco_after.spef
-exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/eco_extract.tcl >@ stdout 2>@ stderr
+# detailed route, extraction, setup swaps and the result in new sessions
+# each route takes up only the nets that lost their wires. Where the router finds no access point on a pin of a
+# kept wire (DRT-1231), that pin's net loses its wires too and the route runs again; after three such stops, or a
+# stop for another cause, every signal net is routed again
+proc eco_route_run {input output scope} {
+  set ::env(ECO_ROUTE_INPUT) $input
+  set ::env(ECO_ROUTE_OUTPUT) $output
+  set ::env(ECO_ROUTE_SCOPE) $scope
+  set log $::build/logs/[file rootname $output].log
+  file mkdir $::build/logs
+  return [catch {exec {*}$::openroad flow/eco_route.tcl |& tee $log >@ stdout} message]
+}
+proc eco_route_changed {input output} {
+  set ::env(ECO_ROUTE_UNWIRE) $::build/[file rootname $output]_unwire.txt
+  file delete $::env(ECO_ROUTE_UNWIRE)
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![eco_route_run $input $output unrouted]} {
+      return
+    }
+    set file [open $::build/logs/[file rootname $output].log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) } [read $file]]
+    close $file
+    if {$pins eq ""} {
+      puts "eco: the route of $input stopped on no pin without access"
+      break
+    }
+    set file [open $::env(ECO_ROUTE_UNWIRE) a]
+    foreach {- pin} $pins {
+      puts "eco: no access point on $pin, its net loses its wires"
+      puts $file $pin
+    }
+    close $file
+  }
+  puts "eco: the route of $input stopped, so every signal net is routed again"
+  if {[eco_route_run $input $output all]} {
+    error "eco: the route of every signal net of $input stopped, see $::build/logs/[file rootname $output].log"
+  }
+}
+proc eco_swap_run {input spef output} {
+  set ::env(ECO_SWAP_INPUT) $input
+  set ::env(ECO_SWAP_SPEF) $spef
+  set ::env(ECO_SWAP_OUTPUT) $output
+  exec {*}$::openroad flow/eco_final_swap.tcl >@ stdout 2>@ stderr
+}
 set ::env(ECO_SETUP_MARGIN) $setup_margin
 set ::env(ECO_HOLD_MARGIN) $hold_margin
-exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/eco_final_swap.tcl >@ stdout 2>@ stderr
-exec openroad -exit -no_splash -threads $::env(FLOW_THREADS) flow/eco_report.tcl >@ stdout 2>@ stderr
-file copy -force $build/eco_swapped.odb $build/eco.odb
+eco_route_changed eco_placed.odb eco_routed_1.odb
+eco_extract_run eco_routed_1.odb eco_after_1.spef
+eco_swap_run eco_routed_1.odb eco_after_1.spef eco_swapped_1.odb
+set result 1
+for {set round 2} {$round <= $slew_rounds} {incr round} {
+  set previous [expr {$round - 1}]
+  set over [slew_round $round eco_swapped_$previous.odb eco_after_$previous.spef eco_slew_$round.odb]
+  if {$over == 0} break
+  eco_route_changed eco_slew_$round.odb eco_routed_$round.odb
+  eco_extract_run eco_routed_$round.odb eco_after_$round.spef
+  eco_swap_run eco_routed_$round.odb eco_after_$round.spef eco_swapped_$round.odb
+  set result $round
+}
+if {$round > $slew_rounds} {
+  puts "eco: $slew_rounds slew rounds run, pins over the limit may remain"
+}
+set ::env(ECO_REPORT_INPUT) eco_swapped_$result.odb
+set ::env(ECO_REPORT_SPEF) eco_after_$result.spef
+exec {*}$openroad flow/eco_report.tcl >@ stdout 2>@ stderr
+file copy -force $build/eco_swapped_$result.odb $build/eco.odb

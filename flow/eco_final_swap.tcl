@@ -1,8 +1,8 @@
 # setup and hold swaps on the extraction of the new route, in a session of its own (called from flow/eco.tcl)
 # the new route's wires differ from those that the repairs saw, which costs some endpoints their margin. A swap
 # changes no wire, so the extraction still holds afterwards
-set eco_input eco_routed.odb
-set eco_spef eco_after.spef
+set eco_input $::env(ECO_SWAP_INPUT)
+set eco_spef $::env(ECO_SWAP_SPEF)
 source flow/eco_setup.tcl
 source flow/eco_swap_procs.tcl
 set block [ord::get_db_block]
@@ -23,4 +23,4 @@ set setup_swaps [vt_swap_setup $setup_margin 15 4]
 set hold_swaps [vt_swap_hold $::env(ECO_HOLD_MARGIN) [expr {$setup_margin + 20}] 2]
 set swapped [swap_check $block $masters $connected]
 puts "eco: $swapped cells swapped on the new route"
-write_db $build/eco_swapped.odb
+write_db $build/$::env(ECO_SWAP_OUTPUT)

@@ -1,6 +1,6 @@
 # the ECO's result in a session of its own, on the extraction of the new route (called from flow/eco.tcl)
-set eco_input eco_swapped.odb
-set eco_spef eco_after.spef
+set eco_input $::env(ECO_REPORT_INPUT)
+set eco_spef $::env(ECO_REPORT_SPEF)
 source flow/eco_setup.tcl
 set setup_margin $::env(ECO_SETUP_MARGIN)
 

@@ -1,17 +1,47 @@
 # detailed route of the ECO's placement, in a session of its own (called from flow/eco.tcl)
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(FLOW_THREADS)
-read_db $build/eco_placed.odb
+set scope $::env(ECO_ROUTE_SCOPE)
+read_db $build/$::env(ECO_ROUTE_INPUT)
 set_routing_layers -signal M2-M7 -clock M5-M7
 
-# detailed route of every signal net on its guides
-# with the other nets' wires kept, the router found no access point on a flip-flop's scan input and stopped
-# (DRT-1231), so every signal wire is removed first and the router runs until it converges as in the route stage
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
+# detailed route on the guides
+# scope unrouted: the nets that the ECO's sessions left without wires are taken up, and the nets of the pins that
+# stopped an earlier attempt (DRT-1231) lose their wires first; scope all: every signal wire is removed first. The
+# router runs until it converges, as in the route stage
+set output [file rootname $::env(ECO_ROUTE_OUTPUT)]
+set block [ord::get_db_block]
+if {$scope eq "unrouted" && [info exists ::env(ECO_ROUTE_UNWIRE)] && [file exists $::env(ECO_ROUTE_UNWIRE)]} {
+  set file [open $::env(ECO_ROUTE_UNWIRE)]
+  foreach pin [split [string trim [read $file]] \n] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      # the database keeps the brackets of a bus bit escaped
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no net on the pin $pin"
+    }
+    if {[[$iterm getNet] getWire] ne "NULL"} {
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+  }
+  close $file
 }
-detailed_route -output_drc $build/reports/eco_route_drc.rpt -output_maze $build/reports/eco_route_maze.log \
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  } elseif {$scope eq "all"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "eco: route of scope $scope, $unrouted signal nets to route"
+detailed_route -output_drc $build/reports/${output}_drc.rpt -output_maze $build/reports/${output}_maze.log \
   -drc_report_iter_step 4 -verbose 1
-check_antennas -report_file $build/reports/eco_antennas.txt
-write_db $build/eco_routed.odb
+check_antennas -report_file $build/reports/${output}_antennas.txt
+write_db $build/$::env(ECO_ROUTE_OUTPUT)
