@@ -37,8 +37,11 @@ eco_extract_run eco_slew_1.odb eco_slew_1.spef
 
 set eco_input eco_slew_1.odb
 set eco_spef eco_slew_1.spef
+set eco_estimate eco_slew_1_estimate_slow.spef
 source flow/eco_setup.tcl
 file mkdir $build/reports
+# drivers with no parasitics after the estimate and the extraction
+report_parasitic_annotation > $build/reports/eco_annotation.txt
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 

@@ -25,6 +25,11 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
 
 read_db $build/$eco_input
 # the platform has one set of extraction rules, so both corners take the same parasitics
+# where a repair before this session took the wires of some nets, those nets keep the estimate on their global
+# routes ($eco_estimate), which the extraction then replaces on every net that is still routed
+if {[info exists eco_estimate]} {
+  read_spef -name extracted $build/$eco_estimate
+}
 read_spef -name extracted $build/$eco_spef
 
 # modes and corners

@@ -67,5 +67,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 lassign [eco_unwire $block $pins_before $cells_before] changed beside unwired
 set added [expr {[llength [$block getInsts]] - [dict size $masters_before]}]
 puts "eco: slew round $round, $added cells added, $changed nets changed and $beside beside them, $unwired wires removed"
+# parasitics of every net on its global route, for the session after this one: the nets that lost their wires have
+# no extracted ones, and with none the timer would take them as ideal wires
+estimate_parasitics -global_routing -spef_file $build/[file rootname $route_output]_estimate.spef
 report_design_area
 write_db $build/$route_output
