@@ -1,5 +1,5 @@
 # nets with a pin over the slew limit at SS on a routed database and its extraction: driver, fanout, worst slew, the
-# pins' bounding box, the routed length and the guides' length on each metal layer
+# pins' bounding box, the extracted wire capacitance and the guides' length on each metal layer
 # DATABASE and SPEF name files in FLOW_BUILD; the table goes to OUT
 set route_input $::env(DATABASE)
 source flow/route_setup.tcl
@@ -38,7 +38,11 @@ foreach line $lines {
 }
 
 set out [open $::env(OUT) w]
-puts $out [format "%-44s %-26s %6s %8s %9s %9s %6s  %s" net driver fanout slew bbox_um routed_um ratio "guide um by layer"]
+puts $out [format "%-44s %-26s %6s %8s %9s %9s %9s  %s" net driver fanout slew bbox_um wire_fF fF_per_um \
+  "guide um by layer"]
+# the wire length of the database reads as a pointer in Tcl, so the wire's extracted capacitance stands for it; the
+# platform's wire model gives 0.173 fF per um
+set scene [sta::cmd_scene]
 dict for {name entry} $worst {
   lassign $entry slew pin
   set net [$block findNet $name]
@@ -66,7 +70,11 @@ dict for {name entry} $worst {
   }
   set bbox [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + ([tcl::mathfunc::max {*}$ys] \
     - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
-  set routed [expr {[$net getWire] eq "NULL" ? 0.0 : [[$net getWire] getLength] / double($dbu)}]
+  set wire [[get_nets -quiet $name] wire_capacitance $scene max]
+  if {![string is double -strict $wire]} {
+    error "slew_nets: no wire capacitance for $name"
+  }
+  set wire [expr {$wire * 1e15}]
   set layers {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
@@ -78,8 +86,8 @@ dict for {name entry} $worst {
   foreach layer [lsort [dict keys $layers]] {
     lappend by_layer [format "%s:%.0f" $layer [dict get $layers $layer]]
   }
-  puts $out [format "%-44s %-26s %6d %8.1f %9.1f %9.1f %6.2f  %s" $name $driver $loads $slew $bbox $routed \
-    [expr {$bbox > 0 ? $routed / $bbox : 0}] [join $by_layer " "]]
+  puts $out [format "%-44s %-26s %6d %8.1f %9.1f %9.1f %9.3f  %s" $name $driver $loads $slew $bbox $wire \
+    [expr {$bbox > 0 ? $wire / $bbox : 0}] [join $by_layer " "]]
 }
 close $out
 puts "slew_nets: [dict size $worst] nets with a pin over the limit at SS, listed in $::env(OUT)"
