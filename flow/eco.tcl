@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
 # the global router follows every cell change, and with no state loaded it stopped the session on the first swap. An
 # incremental start loads its state from the routed guides, and its end reroutes the nets that the hold repair changed
 set_routing_layers -signal M2-M7 -clock M5-M7
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 
 # setup repair by threshold-voltage swap
 # each gate on a violating path, from the endpoint back, takes the next faster flavour until the endpoint meets the

@@ -15,12 +15,14 @@ set spef $build/$::env(ECO_SLEW_SPEF)
 # parasitics
 # the resizer builds a buffered net on the global router's routes, which the estimate loads from the guides; the
 # extraction then replaces the estimate of every net. The incremental start comes after the estimate, since the
-# repair's own reroutes stopped on a heap underflow (GRT-0183) the other way round
+# repair's own reroutes stopped on a heap underflow (GRT-0183) the other way round. The incremental routes take the
+# resistance-aware layer assignment of the stage's full global routes: without it, R17's first round routed its new
+# nets on M2 and M3 for up to 196 um, and five of the seven nets that its route left over the limit were among them
 set_routing_layers -signal M2-M7 -clock M5-M7
 estimate_parasitics -global_routing
 read_spef -corner slow $spef
 read_spef -corner fast $spef
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 
 file mkdir $build/reports
 set report $build/reports/eco_slew_round_$round.txt
@@ -43,6 +45,17 @@ foreach inst [$block getInsts] {
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 if {$over > 0 && [catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
   puts "eco: slew repair round $round stopped: $message"
+  # after an earlier round, the guides of some changed nets miss a pin, and the repair stops on the first such net
+  # (RSZ-0074, R17's second round). The repair then builds its buffers on the placement's Steiner trees, and still
+  # judges every net that it leaves alone on its extracted wires
+  if {![string match *RSZ-0074* $message]} {
+    error "eco: slew repair round $round stopped: $message"
+  }
+  estimate_parasitics -placement
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  repair_design -slew_margin 20 -cap_margin 20
+  puts "eco: slew repair round $round ran again on the placement's trees"
 }
 
 # legal sites for the new and resized cells, with every other cell held
@@ -69,6 +82,8 @@ set added [expr {[llength [$block getInsts]] - [dict size $masters_before]}]
 puts "eco: slew round $round, $added cells added, $changed nets changed and $beside beside them, $unwired wires removed"
 # parasitics of every net on its global route, for the session after this one: the nets that lost their wires have
 # no extracted ones, and with none the timer would take them as ideal wires
-estimate_parasitics -global_routing -spef_file $build/[file rootname $route_output]_estimate.spef
+if {$round == 1} {
+  estimate_parasitics -global_routing -spef_file $build/[file rootname $route_output]_estimate.spef
+}
 report_design_area
 write_db $build/$route_output

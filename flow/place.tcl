@@ -273,6 +273,14 @@ foreach inst $anchored {
   $inst setPlacementStatus PLACED
 }
 
+# tie cells
+# synthesis leaves one tie cell per constant, and the tie-high net of the reset synchronisers and the TAP ran 314 um
+# to 29 loads at 369 ps of slew on R17's route, which no buffer repair takes up, so each load gets a tie cell of its
+# own beside it
+foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation 0.5 $port
+}
+
 # electrical repair
 # the scan enable and the reset reach thousands of pins, and slack read before buffering them means nothing
 estimate_parasitics -placement
