@@ -176,7 +176,19 @@ to 0.65 fF per um of box, where the platform's wire model gives 0.173 fF per um;
 own repeaters and placement's buffers. A design repair on the extracted route in the ECO (R15 and trial E6,
 ``r15_full_run.rst``) found their misses, but its buffers (1,747 with wires modelled at 0.45 fF per um, 621 with the
 platform's model) left a detailed route that still had 434 and 1,477 markers when it was stopped, where the ECO route
-without them converges in 12 passes. The ECO therefore repairs no slew.
+without them converges in 12 passes. The ECO therefore repaired no slew until R17.
+
+R17 put the slew repair back in the ECO, in rounds on the extracted route (``flow/eco_slew.tcl``). A round judges
+every net on its extraction and builds each buffered net on its global route, which the detailed route followed,
+where trial E7 had built them on straight placement wires. On R17's route the first round took the misses from 125
+pins on 74 nets to 29 pins on 7, with 301 buffers, and its route converged in 23 passes (``r17_full_run.rst``). The
+session after a round reads each net that lost its wires at the estimate of its global route, beneath the
+extraction, since with no parasitics the timer takes such a net as an ideal wire. Of the 7 nets left, 6 were made or
+rebuilt by the round and routed by its incremental global route on M2 and M3, so the incremental routes now take the
+resistance-aware layer assignment of the full ones. The later rounds stopped at once on guides that miss a pin
+(RSZ-0074). Trial E9 ran such a round again on the placement's Steiner trees: it judged the worst nets on straight
+wires, left them as they were, and its route put two more nets over, so a stopped round now ends there. The seventh
+net was the design's one tie-high net, 314 um long, so placement now gives each tie load a cell of its own.
 
 In R7 the extractor rewrote the wires of every net it read. All but 3 of 56,297 nets had other wire records after it,
 and sign-off found about 13,000 markers in each routing tile of that final database, against about 800 in R6's, most

@@ -7,7 +7,7 @@ pair from the one two before. The unit holds 14 SRAM macros, a two-line fill buf
 a fetch queue of 16 entries, an APB3 register block, an IEEE 1149.1 TAP and a March C- MBIST engine, and is
 implemented flat in ASAP7 as the level `ifu`.
 
-![routed layout of run R16: macros grey, cells by threshold-voltage flavour](runs/r16_route.png)
+![routed layout of run R17: macros grey, cells by threshold-voltage flavour](runs/r17_route.png)
 
 The strip holds four bank groups of two data macros each, with the tag and target-table macros in the centre column
 and the read slices of each group in its channel. The cell band runs along the south edge under the macros, with the
@@ -28,68 +28,78 @@ test. Two changes have been made since:
 
 The outline stays as frozen.
 
-The figures below come from run R16 (record `runs/r16_full_run.rst`), `make signoff` from a clean clone of
-bb24895 beside the locked limits with an empty build folder, in one pass. Sign-off ended "SIGNOFF FAIL ifu (not
-signed off): 26 passed; failed: clocks; open: electrical", where clocks failed only because its pending row no longer
-failed. That row is now removed, so the same result reads OPEN on electrical alone. Every own check passed on the
-final database. Every power, drop and timing figure rests on the typical-only SRAM views and is an estimate.
+The figures below come from run R17 (record `runs/r17_full_run.rst`), `make signoff` from a clean clone of
+87d57ae beside the locked limits with an empty build folder, in one pass. Sign-off ended "SIGNOFF FAIL ifu (not
+signed off): 26 passed; failed: slack; open: electrical": one endpoint misses setup by 12.8 ps at SS, and 29 pins
+miss the slew limit (R16: setup met, 120 pins). Every own check passed on the final database. Every power, drop
+and timing figure rests on the typical-only SRAM views and is an estimate.
 
-The head of the repository differs from bb24895 in `signoff/pending`, records and documents; no stage input differs.
+The best routed database is still R16's (commit bb24895, record `runs/r16_full_run.rst`), whose sign-off was open
+on electrical alone; the release run L1 and the hand-off views are R16's.
+
+The head of the repository differs from 87d57ae in `flow/place.tcl`, `flow/eco.tcl` and `flow/eco_slew.tcl` (a tie
+cell for each tie load, and resistance-aware incremental global routes in the ECO), which no full run has used yet,
+and in records, documents and the diagnostic `scripts/slew_nets.tcl`.
 
 ## Targets and results
 
 | target (specification) | measured | run, commit |
 | --- | --- | --- |
-| one group per cycle on the sustained workload (1000 per 1000 cycles) | 1000 | R16 sign-off, bench `+test=workload` |
-| redirect to first group within 8 cycles | 6 edges | R16 sign-off |
-| 800 MHz, setup at SS 0.63 V 100 C, 40 ps uncertainty, 5% OCV | +6.5 ps in func, +13.5 ps in capture, +52.2 ps in mbist, +408.7 ps in shift; estimate; met | R16, bb24895 |
-| hold at SS and FF, 10 ps uncertainty | +1.5 ps at FF, +11.4 ps at TT and +21.3 ps at SS in every mode; estimate; met | R16, bb24895 |
-| port budgets (redirect, update 600 ps; decode 500 ps; refill 550/450 ps; APB 4 ns; JTAG 8 ns) | in every mode's SDC from the mean clock arrival; sdc, constrained and exceptions pass; the 947 `clk` port registers within 35.7 ps of the mean at SS (limit 62.5 ps) | R16, bb24895 |
-| four modes: func, shift, capture, mbist | one SDC each; all four timed by sign-off on the routed, extracted layout | R16, bb24895 |
-| about 50,000 cells | 44,179 at synthesis of the running buses, 53,569 placed; 46,240 at the frozen RTL | R16, bb24895; 454a89b |
-| 3:1 outline at 53% starting utilization, fixed at RTL freeze | die 351.648 x 117.180 um (41,206 um2, 3.001:1), core 39,199 um2 at 53.1%; 58.58% placed, 52.70% at the start | R16, frozen at 454a89b |
-| signal routing on M1 to M7, power from bumps on a 50 um pitch | M2 to M7 signals, 955,818 um; three global routes without overflow; detailed route and ECO route without a marker; routing, drc and lvs pass | R16, bb24895 |
-| SLVT at most 28% of cells | 6.9% of 53,569 cells | R16, own check |
-| hold buffers under 10% of cell area | 4,707 buffers, 343.2 of 8,704.8 um2 of cells, 3.94% | R16, own check |
-| 16 chains within 10 flip-flops, lockups at clock changes | 16 chains of 710 or 711 scan flip-flops, 2 lockup latches at the clk and pclk crossings, in clock-leaf order; scan shift passes on every chain of the final netlist (903 shifts) | R16, own checks |
-| no control output unknown after reset, four-state, on the final netlist | passes on the final netlist (956 cycles) | R16, own check |
-| March C- on 14 macros, per-macro fail bit through the TAP, on the final netlist | passes in sign-off's gate simulation (24 of 24); the own check on the final netlist passes clean, and a stuck bit in one macro of each type sets exactly that macro's fail bit (bits 7, 8 and 13) | R16 |
-| static IR drop within 2.4% at the workload power (3% at 1.25 times) | 1.98% VSS and 1.84% VDD (13.9 mV) at 67.05 mW, with the bump centres as sources; estimate; met | R16, bb24895 |
-| clock tree | clock-pin slew 46.4 ps at TT (limit 60 ps), 0 of 11,445 pins over; port-register skew passes; `clk` latency 323.7 to 478.5 ps at SS (placement estimate); met | R16, bb24895 |
-| every crossing and asynchronous input with a listed scheme; no unlisted latch | crossings and structure pass on the final netlist | R16 |
-| netlist equal to the synthesized one and to the RTL | equiv and rtl pass on the final netlist | R16 |
-| bench, coverage, mutants | bench 17 of 17 items; coverage (97.6% lines, 94.3% branches) and mutants (93.3%) pass, with the survivors listed in `runs/m1_mutants.rst` | R16 sign-off |
-| slew, capacitance and port buffers | 120 pins over the 320 ps slew limit at SS (62 at TT, 57 at FF), worst 559.9 ps, on long nets over the macro columns; no pin over the capacitance limit; every port buffered; not met | R16, bb24895 |
-| DRC and LVS clean | DRC passes (no class beyond a stock block's) and LVS passes | R16, bb24895 |
+| one group per cycle on the sustained workload (1000 per 1000 cycles) | 1000 | R17 sign-off, bench `+test=workload` |
+| redirect to first group within 8 cycles | 6 edges | R17 sign-off |
+| 800 MHz, setup at SS 0.63 V 100 C, 40 ps uncertainty, 5% OCV | -12.8 ps in func (1 of 24,377 endpoints, `u_front.u_bank_group_3.u_ram_lo.bypass[41]`), +6.0 ps in capture, +3.7 ps in mbist, +419.0 ps in shift; estimate; not met (R16: +6.5 ps in func, met) | R17, 87d57ae |
+| hold at SS and FF, 10 ps uncertainty | +4.6 ps at FF, +12.1 ps at TT and +20.8 ps at SS in every mode; estimate; met | R17, 87d57ae |
+| port budgets (redirect, update 600 ps; decode 500 ps; refill 550/450 ps; APB 4 ns; JTAG 8 ns) | in every mode's SDC from the mean clock arrival; sdc, constrained and exceptions pass; the 947 `clk` port registers within 35.7 ps of the mean at SS (limit 62.5 ps) | R17, 87d57ae |
+| four modes: func, shift, capture, mbist | one SDC each; all four timed by sign-off on the routed, extracted layout | R17, 87d57ae |
+| about 50,000 cells | 44,179 at synthesis of the running buses, 53,875 in the final database; 46,240 at the frozen RTL | R17, 87d57ae; 454a89b |
+| 3:1 outline at 53% starting utilization, fixed at RTL freeze | die 351.648 x 117.180 um (41,206 um2, 3.001:1), core 39,199 um2 at 53.1%; 58.77% placed, 52.70% at the start | R17, frozen at 454a89b |
+| signal routing on M1 to M7, power from bumps on a 50 um pitch | M2 to M7 signals, 955,850 um, 804,206 vias; three global routes without overflow; detailed route and ECO routes without a marker; routing, drc and lvs pass | R17, 87d57ae |
+| SLVT at most 28% of cells | 6.9% of 53,875 cells | R17, own check |
+| hold buffers under 10% of cell area | 4,711 buffers, 343.5 of 8,777.0 um2 of cells, 3.91% | R17, own check |
+| 16 chains within 10 flip-flops, lockups at clock changes | 16 chains of 710 or 711 scan flip-flops, 2 lockup latches at the clk and pclk crossings, in clock-leaf order; scan shift passes on every chain of the final netlist (903 shifts) | R17, own checks |
+| no control output unknown after reset, four-state, on the final netlist | passes on the final netlist (956 cycles) | R17, own check |
+| March C- on 14 macros, per-macro fail bit through the TAP, on the final netlist | passes in sign-off's gate simulation (24 of 24); the own check on the final netlist passes clean, and a stuck bit in one macro of each type sets exactly that macro's fail bit (bits 7, 8 and 13) | R17 |
+| static IR drop within 2.4% at the workload power (3% at 1.25 times) | 1.98% VSS and 1.84% VDD (13.9 mV) at 67.08 mW, with the bump centres as sources; estimate; met | R17, 87d57ae |
+| clock tree | clock-pin slew 41.4 ps at TT (limit 60 ps), 0 of 11,445 pins over; port-register skew passes; `clk` latency 323.7 to 478.5 ps at SS (placement estimate); met | R17, 87d57ae |
+| every crossing and asynchronous input with a listed scheme; no unlisted latch | crossings and structure pass on the final netlist | R17 |
+| netlist equal to the synthesized one and to the RTL | equiv and rtl pass on the final netlist | R17 |
+| bench, coverage, mutants | bench 17 of 17 items; coverage (97.6% lines, 94.3% branches) and mutants (93.3%) pass, with the survivors listed in `runs/m1_mutants.rst` | R17 sign-off |
+| slew, capacitance and port buffers | 29 pins over the 320 ps slew limit at SS, TT and FF on 7 nets, worst 855.1 ps at `wire17082/A`; no pin over the capacitance limit (worst 14.6 of 23.0 fF); every port buffered; not met (R16: 120 pins) | R17, 87d57ae |
+| DRC and LVS clean | DRC passes (no class beyond a stock block's) and LVS passes | R17, 87d57ae |
 
 ## What is closed and what is open
 
-Closed: routing, DRC, LVS, timing in every mode and corner, clocks, IR drop and power of R16, and every own check on
-its final database; the specification and review table (`doc/`), protocol models of the refill channel and the
-fill pipeline (`model/`), the RTL (`rtl/`), the self-checking testbench with its reference model (`tb/`), the
-constraints for all four modes (`constraints/`), the flow (`flow/`), the hand-off views with a read-back each
-(`make views`; R16's views all read back), MBIST through the TAP on the final netlist (own check of R16), and a
-smallest reproduction of the timer's wrong worst slack after cell swaps (record `runs/e3_eco_guard.rst`; the ECO
-decides only from the path search and a new session).
+Closed: routing, DRC, LVS, hold in every mode and corner, setup in every mode but func at SS, clocks, IR drop and
+power of R17, and every own check on its final database; the specification and review table (`doc/`), protocol
+models of the refill channel and the fill pipeline (`model/`), the RTL (`rtl/`), the self-checking testbench with
+its reference model (`tb/`), the constraints for all four modes (`constraints/`), the flow (`flow/`), the hand-off
+views with a read-back each (`make views`; R16's and R17's views all read back), MBIST through the TAP on the final
+netlist (own check of R17), and a smallest reproduction of the timer's wrong worst slack after cell swaps (record
+`runs/e3_eco_guard.rst`; the ECO decides only from the path search and a new session).
 
 Open:
 
-- Electrical: 120 pins over the 320 ps slew limit at SS (62 at TT, 57 at FF) in R16, worst 559.9 ps; no pin over
-  the capacitance limit (R14: 956 pins and one). The route stage repairs slew on two global routes of the repaired
-  design, but the detailed router still detours some long nets over the macro columns, where M6 alone runs along the
-  strip. Three attempts have missed this limit: the ECO's slew repair on the extracted route with 1,747 buffers (R15)
-  and with 621 (trial E6), whose detailed routes did not converge, and the route stage's repair on global routes
-  (R16). A fourth, the ECO's slew repair with 140 buffers on R16's route (trial E7, not in the flow), converged
-  in its detailed route but left 88 pins over, 25 of them newly detoured.
+- Electrical: 29 pins over the 320 ps slew limit at SS, TT and FF on 7 nets in R17, worst 855.1 ps; no pin over
+  the capacitance limit (R16: 120 pins; R14: 956 pins and one). R17's ECO repairs slew on the extracted route in
+  rounds; its first round took the route's 125 pins to 29, but 6 of the 7 nets left were made or rebuilt by that
+  round and routed on M2 and M3, and the seventh is the one tie-high net. Its later rounds repaired nothing
+  (RSZ-0074); run again on Steiner trees, they left 30 pins and -11.2 ps (trial E9). The head addresses the first
+  two causes and has not yet run. Before R17 the ECO's repair with 1,747 buffers (R15) and 621 (trial E6) did not
+  converge in its detailed route, the route stage's repair on global routes left 120 pins (R16), and trial E7
+  left 88.
+- Setup in func at SS: -12.8 ps on one endpoint in R17, on the path through `net6303`, which the ECO's first slew
+  round rebuilt and whose guides then ran 300 um on M2 and M3: 855 ps of slew at `wire17082/A` makes that
+  buffer's stage 397 ps. R16 met setup (+6.5 ps). This is a regression of the ECO's new slew rounds and is not in
+  `signoff/pending`.
 - The release: `signoff run signoff/ifu.toml --release` on R16's final database (record `runs/l1_release_run.rst`)
-  ended "SIGNOFF FAIL ifu (not signed off): 28 passed; failed: electrical", on the same 120 pins. The block is not
+  ended "SIGNOFF FAIL ifu (not signed off): 28 passed; failed: electrical", on R16's 120 pins. The block is not
   signed off, so no commit is tagged `v1.0`; the hand-off is R16's final database and views with that verdict.
 
 Review row RV2-3 (the logic between the macros, observed through the wrapper bypass registers) stays open: its
 stuck-at coverage is not measured. No installed tool measures it; the served package fault-dft reached 82.8% on one
 data-macro wrapper alone (run B1) but cannot take the whole netlist in a run's time.
 
-Every known miss is in `signoff/pending`; the mutation survivors and other known weaknesses are in
+Every known miss but R17's setup miss is in `signoff/pending`; the mutation survivors and other known weaknesses are in
 `runs/m1_mutants.rst`. Every run and its record is listed in `runs/runs.rst`; `runs/flow_notes.rst` gives the run
 history behind the flow's settings.
 
@@ -102,14 +112,14 @@ and KLayout. The protocol models also need Rumur (Debian package `rumur`).
 | command | what it does |
 | --- | --- |
 | `make ci` | the landing checks: bench, coverage and mutants, four-state simulation, flow through stitching, early sign-off, floorplan and constraint checks |
-| `make place` | synthesis, floorplan, power grid, scan-flop swap, placement, stitching with a buffer on every data port, and placed timing per mode |
+| `make place` | synthesis, floorplan, power grid, scan-flop swap, placement with a tie cell for each tie load, stitching with a buffer on every data port, and placed timing per mode |
 | `make bench` | `signoff run signoff/ifu.toml --only lock,design,bench` |
 | `make model` | the two Murphi models, outside CI |
 | `make picture` | the placed layout as a PNG, macros in grey and cells by threshold-voltage flavour; `PICTURE_STAGE=final` for the final database |
 | `python3 scripts/guide_map.py build/flow/route.guide FILE.png` | occupancy of the global route's guides against the tracks, as a PNG |
 | `make grt-report` | timing on the global route, from the database that the route stage writes on the way |
 | `scripts/endpoint_slack.tcl`, `scripts/slack_gap.py` | endpoint slacks of a database on its guides or an extracted SPEF, and the gap between two such lists (record K1) |
-| `make cts route eco final views` | clock tree with a leaf-buffer copy for each macro clock pin, registers that the tree builder hung on a branch net moved to their nearest leaf, the chains in leaf order and the port registers on leaves near the mean arrival, routing with slew, setup and hold repair on the estimate session's global route and two more rounds of slew repair, each on a global route of the repaired design, the ECO (threshold-voltage swaps for setup and hold and hold buffers on the extracted route, every signal net routed again on its guides, and a last round of setup and hold swaps on the new route's extraction), final database with GDS, netlists, parasitics, abstract, chain file and timing views |
+| `make cts route eco final views` | clock tree with a leaf-buffer copy for each macro clock pin, registers that the tree builder hung on a branch net moved to their nearest leaf, the chains in leaf order and the port registers on leaves near the mean arrival, routing with slew, setup and hold repair on the estimate session's global route and two more rounds of slew repair, each on a global route of the repaired design, the ECO (a slew and capacitance repair on the extracted route, threshold-voltage swaps for setup and hold and hold buffers, a detailed route of the nets that lost their wires, setup and hold swaps on the new route's extraction, and up to two further slew rounds, each with its route and swaps), final database with GDS, netlists, parasitics, abstract, chain file and timing views |
 | `make eco-swap-check` | the ECO stage on the routed database with a repair that resizes a buffer (`tests/cases/eco_bad_swap.tcl`); passes when the stage stops on the changed outline |
 | `make own-checks CHECK_STAGE=final` | the project's own checks (scan shift, four-state netlist run, SLVT share, utilization, chains, hold buffers, clock tree) on the final database; `stitch` is the default stage |
 | `make signoff` | everything to GDS, then `signoff run signoff/ifu.toml --record` (figures to `runs/signoff.csv`) and the own checks on the final database |
