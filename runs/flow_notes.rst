@@ -185,7 +185,8 @@ pins on 74 nets to 29 pins on 7, with 301 buffers, and its route converged in 23
 session after a round reads each net that lost its wires at the estimate of its global route, beneath the
 extraction, since with no parasitics the timer takes such a net as an ideal wire. Of the 7 nets left, 6 were made or
 rebuilt by the round and routed by its incremental global route on M2 and M3, so the incremental routes now take the
-resistance-aware layer assignment of the full ones. The later rounds stopped at once on guides that miss a pin
+resistance-aware layer assignment of the full ones; with it, trial E10 left 8 pins after one round, 3 of them on
+the tie net, and setup met. The later rounds stopped at once on guides that miss a pin
 (RSZ-0074). Trial E9 ran such a round again on the placement's Steiner trees: it judged the worst nets on straight
 wires, left them as they were, and its route put two more nets over, so a stopped round now ends there. The seventh
 net was the design's one tie-high net, 314 um long, so placement now gives each tie load a cell of its own.

@@ -176,3 +176,40 @@ net, ``net17072``, and two nets that round 2 made (``net17380`` and ``net17381``
 Reading: on Steiner trees the repair judges the nets it visits on straight wires, which meet the limit, so it
 leaves the worst nets alone, as trial E7 found on R16's route; the new buffers' route put two more nets over. The
 rerun is taken out again.
+
+Trial E10: the head's ECO with one slew round on R17's route
+------------------------------------------------------------
+
+``flow/eco.tcl`` of commit 20a5c9f (incremental global routes with ``-resistance_aware``) with its slew rounds
+set to one, on a copy of R17's routed database, at 12 threads, beside a CI run for its first 18 minutes. The tie
+cells of the head's placement are not in this database. Figures are from the ECO's own sessions, not from
+sign-off, and are estimates.
+
+- Slew round 1: 125 pins over at SS, as in R17; 300 buffers in 223 nets; 526 nets changed and 1,108 beside them.
+- The swap session read -115.6 ps in ``func`` at SS on the estimate of the unwired nets (R17: -231.4 ps); 14 setup
+  swaps, 442 hold swaps, 43 hold buffers.
+- ECO route 1: 3,082 nets without wires; converged in 23 passes and 23.4 minutes (peak 30.5 GB)::
+
+      21550  1752  1042  107  21  4  3  3  1  1  1  1  1  1  1  1  1  1  1  1  1  1  0
+
+- Swaps on the new extraction: 20 setup and 43 hold swaps.
+
+The result session::
+
+    scene               setup  failing        total       hold  failing        total
+    func_slow             5.4        0          0.0       20.9        0          0.0
+    func_fast           331.3        0          0.0        4.4        0          0.0
+    shift_slow          419.6        0          0.0       21.2        0          0.0
+    shift_fast          775.2        0          0.0        5.1        0          0.0
+    capture_slow         16.4        0          0.0       21.2        0          0.0
+    capture_fast        408.8        0          0.0        5.2        0          0.0
+    mbist_slow           53.9        0          0.0       20.9        0          0.0
+    mbist_fast          331.3        0          0.0        4.4        0          0.0
+
+and 8 slew misses at SS, none of capacitance (R17's same count: 29), worst 672.5 ps at ``wire17082/A``: one pin on
+each of five nets driven by the repairs' buffers (672.5, 451.1, 439.7, 422.5 and 374.4 ps) and the three pins of
+the tie-high net, which the head's placement splits.
+
+Reading: with resistance-aware incremental routes one round leaves 8 pins, 3 of them on the tie net, and setup is
+met again. ``net6303`` is still the worst net. Not run: sign-off on this database, and the flow from placement with
+the tie cells.

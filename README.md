@@ -84,7 +84,8 @@ Open:
   rounds; its first round took the route's 125 pins to 29, but 6 of the 7 nets left were made or rebuilt by that
   round and routed on M2 and M3, and the seventh is the one tie-high net. Its later rounds repaired nothing
   (RSZ-0074); run again on Steiner trees, they left 30 pins and -11.2 ps (trial E9). The head addresses the first
-  two causes and has not yet run. Before R17 the ECO's repair with 1,747 buffers (R15) and 621 (trial E6) did not
+  two causes and has not yet run in full; its ECO with one slew round on R17's route left 8 pins, 3 of them on the
+  tie net, with setup met at +5.4 ps (trial E10, the ECO's own figures, no sign-off). Before R17 the ECO's repair with 1,747 buffers (R15) and 621 (trial E6) did not
   converge in its detailed route, the route stage's repair on global routes left 120 pins (R16), and trial E7
   left 88.
 - Setup in func at SS: -12.8 ps on one endpoint in R17, on the path through `net6303`, which the ECO's first slew
