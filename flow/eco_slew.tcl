@@ -68,6 +68,42 @@ check_placement -verbose
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_slew_congestion_$round.rpt
 
+# the repair's nets that still miss the limit on their new global routes are split half way along them
+# (flow/eco_split.tcl); each pass legalises its buffers around the held cells and routes the nets again
+source flow/eco_split.tcl
+for {set pass 1} {$pass <= 3} {incr pass} {
+  if {[catch {eco_split_find $block $pins_before $round $pass} worst]} {
+    puts "eco: slew round $round split pass $pass stopped: $worst"
+    break
+  }
+  if {[dict size $worst] == 0} break
+  set cells_pass {}
+  foreach inst [$block getInsts] {
+    dict set cells_pass [$inst getName] [$inst getMaster]
+  }
+  global_route -start_incremental -resistance_aware
+  if {[catch {eco_split_insert $block $worst $round $pass BUFx12f_ASAP7_75t_R} inserted]} {
+    puts "eco: slew round $round split pass $pass stopped: $inserted"
+    set inserted 0
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_pass [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/eco_slew_congestion_${round}_split_$pass.rpt
+  if {$inserted == 0} break
+}
+
 # nets whose pins changed, or whose cells changed or moved, and the nets beside them lose their wires
 lassign [eco_unwire $block $pins_before $cells_before] changed beside unwired
 set added [expr {[llength [$block getInsts]] - [dict size $masters_before]}]
