@@ -214,6 +214,15 @@ for {set round 2} {$round <= $slew_rounds} {incr round} {
   set previous [expr {$round - 1}]
   set over [slew_round $round eco_swapped_$previous.odb eco_after_$previous.spef eco_slew_$round.odb]
   if {$over == 0} break
+  # a round whose repair stopped before it changed a net would route nothing: its route, extraction and swaps
+  # took 7 minutes in R17's second and third rounds
+  set file [open $build/reports/eco_slew_round_${round}_changed.txt]
+  set changed [string trim [read $file]]
+  close $file
+  if {$changed == 0} {
+    puts "eco: slew round $round changed no net, so the rounds end"
+    break
+  }
   eco_route_changed eco_slew_$round.odb eco_routed_$round.odb
   eco_extract_run eco_routed_$round.odb eco_after_$round.spef
   eco_swap_run eco_routed_$round.odb eco_after_$round.spef eco_swapped_$round.odb

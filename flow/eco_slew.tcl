@@ -108,6 +108,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 lassign [eco_unwire $block $pins_before $cells_before] changed beside unwired
 set added [expr {[llength [$block getInsts]] - [dict size $masters_before]}]
 puts "eco: slew round $round, $added cells added, $changed nets changed and $beside beside them, $unwired wires removed"
+set file [open $build/reports/eco_slew_round_${round}_changed.txt w]
+puts $file $changed
+close $file
 # parasitics of every net on its global route, for the session after this one: the nets that lost their wires have
 # no extracted ones, and with none the timer would take them as ideal wires
 if {$round == 1} {
