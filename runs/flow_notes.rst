@@ -186,8 +186,12 @@ session after a round reads each net that lost its wires at the estimate of its 
 extraction, since with no parasitics the timer takes such a net as an ideal wire. Of the 7 nets left, 6 were made or
 rebuilt by the round and routed by its incremental global route on M2 and M3, so the incremental routes now take the
 resistance-aware layer assignment of the full ones; with it, trial E10 left 8 pins after one round, 3 of them on
-the tie net, and setup met. The later rounds stopped at once on guides that miss a pin
-(RSZ-0074). Trial E9 ran such a round again on the placement's Steiner trees: it judged the worst nets on straight
+the tie net, and setup met. E10's other five pins lay on nets that the round built and that its incremental global
+route took round the macro columns (``net6303``: a box of 120 um, a route of 337 um); the global-route estimate
+found them before the detailed route, but the resizer, meeting them again, left them as they were. A round now
+splits each such net with a buffer at the placeable point half way along its route, and trial E11 found the five
+nets within the limit on the estimate after one such pass (``e11_eco_split.rst``). The later rounds stopped at once
+on guides that miss a pin (RSZ-0074), and a round that changes no net now ends the rounds. Trial E9 ran such a round again on the placement's Steiner trees: it judged the worst nets on straight
 wires, left them as they were, and its route put two more nets over, so a stopped round now ends there. The seventh
 net was the design's one tie-high net, 314 um long, so placement now gives each tie load a cell of its own.
 

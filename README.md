@@ -37,9 +37,11 @@ and timing figure rests on the typical-only SRAM views and is an estimate.
 The best routed database is still R16's (commit bb24895, record `runs/r16_full_run.rst`), whose sign-off was open
 on electrical alone; the release run L1 and the hand-off views are R16's.
 
-The head of the repository differs from 87d57ae in `flow/place.tcl`, `flow/eco.tcl` and `flow/eco_slew.tcl` (a tie
-cell for each tie load, and resistance-aware incremental global routes in the ECO), which no full run has used yet,
-and in records, documents and the diagnostic `scripts/slew_nets.tcl`.
+The head of the repository differs from 87d57ae in `flow/place.tcl`, `flow/eco.tcl`, `flow/eco_slew.tcl`,
+`flow/eco_split.tcl` and `flow/flow.mk` (a tie cell for each tie load; in the ECO, resistance-aware incremental
+global routes, a split of each new net that still misses the slew limit on its global route, and an end to the slew
+rounds when one changes no net), which no full run has completed yet, and in records, documents and the diagnostic
+`scripts/slew_nets.tcl`.
 
 ## Targets and results
 
