@@ -28,20 +28,20 @@ test. Two changes have been made since:
 
 The outline stays as frozen.
 
-The figures below come from run R17 (record `runs/r17_full_run.rst`), `make signoff` from a clean clone of
-87d57ae beside the locked limits with an empty build folder, in one pass. Sign-off ended "SIGNOFF FAIL ifu (not
-signed off): 26 passed; failed: slack; open: electrical": one endpoint misses setup by 12.8 ps at SS, and 29 pins
-miss the slew limit (R16: setup met, 120 pins). Every own check passed on the final database. Every power, drop
-and timing figure rests on the typical-only SRAM views and is an estimate.
+The latest full run is R18 (record `runs/r18_full_run.rst`): `make signoff` from a clean clone beside the locked
+limits with an empty build folder, in one pass, route stage of 9c69f18 and ECO of 8bbd0d1 (the ECO files were
+brought to 8bbd0d1 before that stage began; no other file differs). Sign-off ended "SIGNOFF OPEN ifu (not signed
+off): 27 passed; open: electrical": 2 pins miss the 320 ps slew limit at SS (343.8 and 338.2 ps), and every other
+check passed, setup among them (+7.1 ps in func at SS). Every own check passed on its final database. R18's final
+database is now the best one. The table below still gives R17's figures (commit 87d57ae); R18's main figures are in
+this paragraph and its record. Every power, drop and timing figure rests on the typical-only SRAM views and is an
+estimate.
 
-The best routed database is still R16's (commit bb24895, record `runs/r16_full_run.rst`), whose sign-off was open
-on electrical alone; the release run L1 and the hand-off views are R16's.
-
-The head of the repository differs from 87d57ae in `flow/place.tcl`, `flow/eco.tcl`, `flow/eco_slew.tcl`,
-`flow/eco_split.tcl` and `flow/flow.mk` (a tie cell for each tie load; in the ECO, resistance-aware incremental
-global routes, a split of each new net that still misses the slew limit on its global route, and an end to the slew
-rounds when one changes no net), which no full run has completed yet, and in records, documents and the diagnostic
-`scripts/slew_nets.tcl`.
+R18's figures: setup at SS +7.1 ps in func, +12.4 ps in capture, +46.3 ps in mbist, +430.2 ps in shift; hold +4.0 ps
+at FF, +12.2 ps at TT, +22.3 ps at SS in every mode; 2 slew pins at SS and TT, 1 at FF, in every mode, none over
+the capacitance limit; routing 953,645 um and 799,781 vias, routing, drc and lvs pass; clock-pin slew 44.8 ps, `clk`
+port skew 61.8 ps (limit 62.5 ps); IR drop 2.02% at 67.08 mW; 53,909 cells, SLVT 6.8%, 58.76% placed, 4,717 hold
+buffers at 3.92% of cell area.
 
 ## Targets and results
 
@@ -71,8 +71,8 @@ rounds when one changes no net), which no full run has completed yet, and in rec
 
 ## What is closed and what is open
 
-Closed: routing, DRC, LVS, hold in every mode and corner, setup in every mode but func at SS, clocks, IR drop and
-power of R17, and every own check on its final database; the specification and review table (`doc/`), protocol
+Closed: routing, DRC, LVS, setup and hold in every mode and corner, clocks, IR drop and power of R18, and every
+own check on its final database; the specification and review table (`doc/`), protocol
 models of the refill channel and the fill pipeline (`model/`), the RTL (`rtl/`), the self-checking testbench with
 its reference model (`tb/`), the constraints for all four modes (`constraints/`), the flow (`flow/`), the hand-off
 views with a read-back each (`make views`; R16's and R17's views all read back), MBIST through the TAP on the final
@@ -81,19 +81,14 @@ netlist (own check of R17), and a smallest reproduction of the timer's wrong wor
 
 Open:
 
-- Electrical: 29 pins over the 320 ps slew limit at SS, TT and FF on 7 nets in R17, worst 855.1 ps; no pin over
-  the capacitance limit (R16: 120 pins; R14: 956 pins and one). R17's ECO repairs slew on the extracted route in
-  rounds; its first round took the route's 125 pins to 29, but 6 of the 7 nets left were made or rebuilt by that
-  round and routed on M2 and M3, and the seventh is the one tie-high net. Its later rounds repaired nothing
-  (RSZ-0074); run again on Steiner trees, they left 30 pins and -11.2 ps (trial E9). The head addresses the first
-  two causes and has not yet run in full; its ECO with one slew round on R17's route left 8 pins, 3 of them on the
-  tie net, with setup met at +5.4 ps (trial E10, the ECO's own figures, no sign-off). Before R17 the ECO's repair with 1,747 buffers (R15) and 621 (trial E6) did not
-  converge in its detailed route, the route stage's repair on global routes left 120 pins (R16), and trial E7
-  left 88.
-- Setup in func at SS: -12.8 ps on one endpoint in R17, on the path through `net6303`, which the ECO's first slew
-  round rebuilt and whose guides then ran 300 um on M2 and M3: 855 ps of slew at `wire17082/A` makes that
-  buffer's stage 397 ps. R16 met setup (+6.5 ps). This is a regression of the ECO's new slew rounds and is not in
-  `signoff/pending`.
+- Electrical: 2 pins over the 320 ps slew limit in R18 (`u_front.u_crossbar.u_stage_2/wire17291/A` 343.8 ps and
+  `wire17186/A` 338.2 ps at SS), none over the capacitance limit (R17: 29 pins; R16: 120). R18's placement gave
+  each tie load a cell of its own, and its ECO split the two nets that its first slew round left detoured on their
+  global routes (trial E11 on R17's route: five such nets); the two pins left were over by 18 to 24 ps after the
+  first ECO route, and the later rounds' repair stopped on guides that miss a pin (RSZ-0074) after a few changes
+  that did not take these pins under the limit. Earlier attempts: R17 (29 pins), trials E9 and E10, R16 (120), R15
+  and E6 (routes that did not converge), E7 (88).
+- Setup in func at SS, which R17 missed by 12.8 ps, is met in R18 (+7.1 ps).
 - The release: `signoff run signoff/ifu.toml --release` on R16's final database (record `runs/l1_release_run.rst`)
   ended "SIGNOFF FAIL ifu (not signed off): 28 passed; failed: electrical", on R16's 120 pins. The block is not
   signed off, so no commit is tagged `v1.0`; the hand-off is R16's final database and views with that verdict.
