@@ -180,9 +180,9 @@ Second review
    * - DR-3
      - As in the first review. The first fix is withdrawn by RV2-6.
      - high
-     - A buffered update is written in the first table cycle that no prediction needs: a stream hold, the cycle
-       discarded by an accepted redirect, or an idle unit. If none comes within 16 cycles, the stream holds for
-       exactly one cycle to write it. No prediction is replaced.
+     - A buffered update is written in the first table cycle that no prediction needs, a stream hold or an idle
+       unit. If none comes within 16 cycles, the stream holds for exactly one cycle to write it. No prediction is
+       replaced.
      - Bench run ``+test=update`` with ``upd_valid`` held high on the workload. Every update is written within 17
        cycles, the stream equals the model's and at most one cycle is lost per update. Single updates in the same
        stream see ``upd_ready`` high again exactly 17 edges after acceptance. Bench run ``+test=workload`` keeps

@@ -124,7 +124,8 @@ Clocks
 the APB request and acknowledge handshake and the core reset flag, and meets ``tck`` only in the MBIST start level
 and the MBIST status. Each of these crosses through a two-flop synchronizer or is held stable behind one, so the
 constraints bound the crossings at 1.25 ns with no hold check and the chip may give the three clocks any phase. The
-frequencies above are the highest that the constraints time.
+frequencies above are the highest that the constraints time. ``pclk`` and ``tck`` may run at any lower frequency,
+in any phase, and ``clk`` runs at 800 MHz except in scan shift.
 
 The unit receives ``clk`` as an ordinary clock port and has no port on the 3.2 GHz clock. A neighbour that runs on
 the 3.2 GHz clock must launch and capture its side of a ``clk`` interface in the phase of ``clk``, either with

@@ -643,8 +643,8 @@ Reset
 
 Credits
    The unit's credit count is 0 after reset and grows by one for each cycle with ``refill_req_credit`` at 1, up to
-   two. The L2 returns a credit when it has taken a request. A pulse in the same cycle as a request is counted after
-   the request has taken its credit.
+   two. The L2 returns a credit at any time after it has taken the request. A pulse in the same cycle as a request
+   is counted after the request has taken its credit.
 
 Requests
    ``refill_req_valid`` is a one-cycle pulse with the line address and the entry number, sent only while the unit
@@ -976,8 +976,7 @@ outcome is correct and a testbench must accept both.
        sees the new line. A redirect to a line that is still in the fill buffer misses, allocates nothing and waits
        until the buffer is idle.
    * - Redirect against an update
-     - The two ports are independent and the order is free. An update accepted with a redirect may be written in the
-       table cycle that the redirect discards.
+     - The two ports are independent and the order is free.
    * - Redirect against an MBIST start
      - A redirect accepted before ``redir_ready`` falls is kept, and fetch resumes from it after MBIST.
    * - Update against a read of the same row
@@ -1001,7 +1000,7 @@ outcome is correct and a testbench must accept both.
      - A discarded entry does not hold its line. The miss takes the other entry if it is free and sends a new
        request. Otherwise the pair waits until the buffer is idle and misses again.
    * - Two misses with one free entry
-     - The first line takes the entry and the second is dropped. The pair waits until the buffer is idle, replays
+     - A's line takes the entry and B's line is dropped. The pair waits until the buffer is idle, replays
        and requests the second line.
    * - Invalidate-all against fills
      - Every entry allocated when the sweep starts is discarded. Its beats are taken, its credit returns and it
@@ -1015,17 +1014,18 @@ outcome is correct and a testbench must accept both.
        free. During MBIST it is served by the sweep that follows MBIST.
    * - MBIST start against traffic
      - Fetch stops and pairs before the merge stage are squashed. Every outstanding refill returns both beats, which
-       are dropped without error, before the engine takes the macros. An update in the buffer is written or dropped
-       before then, which is free because the sweep after MBIST clears the table. Credit pulses are counted as usual.
-       Queued groups are delivered after the sweep.
+       are dropped without error, before the engine takes the macros. An update in the buffer is written after the
+       sweep that follows MBIST, and its entry stays in the table. Credit pulses are counted as usual. Queued groups
+       are delivered after the sweep.
    * - MBIST start during a sweep
      - The sweep completes first.
    * - Core reset alone
      - At the first ``clk`` edge with ``rst_n`` low, ``redir_ready``, ``upd_ready``, ``dec_valid``,
-       ``refill_req_valid`` and ``refill_rst_n`` fall. Queued groups and fills in flight are lost, and beats and
-       credit pulses during reset are ignored without error. ``refill_rst_n`` rises at the edge after the release
-       has passed the synchronizer. The ready signals rise after the 256-cycle sweep, and a redirect offered in their
-       first high cycle is accepted. APB and TAP are not affected, except as in the next rows.
+       ``refill_req_valid`` and ``refill_rst_n`` fall. At that edge a redirect or update with valid and ready at 1 is
+       discarded, and a group with valid and ready at 1 is transferred. Queued groups and fills in flight are lost,
+       and beats and credit pulses during reset are ignored without error. ``refill_rst_n`` rises at the edge after
+       the release has passed the synchronizer. The ready signals rise after the 256-cycle sweep, and a redirect
+       offered in their first high cycle is accepted. APB and TAP are not affected, except as in the next rows.
    * - APB reset alone
      - ``apb_pready`` is 0 from the first ``pclk`` edge with ``presetn`` low. An access that begins before the release
        has passed the synchronizer waits and is then served normally. A core-register handshake in flight completes

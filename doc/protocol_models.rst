@@ -119,8 +119,8 @@ The models settle the following rules. The fill unit's RTL follows them.
 #. The refill input registers (credit and response valid) are cleared while
    ``refill_rst_n`` is low, so nothing sent by the L2 before its reset reaches
    the credit counter or an entry.
-#. A credit pulse is a protocol error when the count held before that edge is
-   two, whether or not a request leaves at the same edge.
+#. A credit pulse in a cycle in which the unit holds two credits and sends no
+   request is a protocol error.
 #. ``discard_all`` frees an entry whose request has not been sent and an entry
    that already holds both beats, without any macro access. An entry with a
    request outstanding is marked discarded and frees itself after its second

@@ -179,11 +179,11 @@ it writes the row with valid clear.
 
 The unit buffers one update. The buffered update is written in the first table cycle whose read no prediction
 needs: a hold of the pair stream for any reason (second cycle of a conflicting pair, miss wait, full queue, fill
-write), the table cycle discarded by an accepted redirect, or an idle unit. If no such cycle comes by the sixteenth
-edge after acceptance, the stream is held at that edge for exactly one cycle to write it, and the read is repeated
-after the write. An update never replaces a prediction by the sequential successor, so the predicted stream depends
-only on the table's contents. The resulting port timing, which is exact in a stream with no free table cycle, is
-given in the Interface document under Update port.
+write) or an idle unit. If no such cycle comes by the sixteenth edge after acceptance, the stream is held at that
+edge for exactly one cycle to write it, and the read is repeated after the write. An update never replaces a
+prediction by the sequential successor, so the predicted stream depends only on the table's contents. The resulting
+port timing, which is exact in a stream with no free table cycle, is given in the Interface document under Update
+port.
 
 Pipeline
 ========
@@ -213,16 +213,13 @@ Pipeline
      - merge
      - Collapsing merge into eight slots, predecode, group register.
    * - 5
-     - queue
-     - Fetch queue write, or the bypass path when the queue is empty.
-   * - 6
      - deliver
-     - Output registers loaded, ``dec_*`` driven.
+     - Output registers loaded from the group register through the bypass, since the queue is empty after a
+       redirect, and ``dec_*`` driven. With groups queued, the group is written into the fetch queue instead.
 
-A redirect accepted at edge 0 offers its first group to decode after edge 6, and decode takes it at edge 7 when
-``dec_ready`` is high. The limit is eight cycles, so the margin is two cycles when the group is counted as offered
-and one when it is counted as taken. A conflicting pair 0 adds one cycle, and a fill write in progress delays
-pair 0 until the write ends.
+A redirect accepted at edge 0 offers its first group to decode after edge 5, and decode takes it at edge 6 when
+``dec_ready`` is high. The limit is eight cycles, so the margin is three cycles when the group is counted as offered
+and two when it is counted as taken. A conflicting pair 0 adds one cycle.
 
 Conflicts and misses
 --------------------
@@ -291,13 +288,14 @@ Sweep
 
 A sweep writes zero to every tag row (0 to 127) and every target-table row (0 to 255) in 256 cycles. It runs after
 every core reset, after every MBIST run and on the invalidate-all command. No redirect or update is accepted and
-``dec_valid`` is low during a sweep.
+``dec_valid`` is low during a sweep. An update in the buffer when a sweep starts is written after the sweep.
 
 On invalidate-all every fill in flight is marked discarded. Its beats are still taken and its credit still returns,
 but it writes no tag. Pairs that have not reached the merge stage are squashed, and when the sweep ends the stream
-restarts from the oldest squashed pair, which then misses and requests its line again. Groups already merged or
-queued are delivered. The APB write of the command completes when the sweep ends. After a core reset the sweep is
-followed by an idle unit that waits for a redirect.
+restarts from the oldest squashed pair, which then misses and requests its line again. The restart pair is looked
+up by its one-ahead entry, as pair 0 of a redirect. Groups already merged or queued are delivered. The APB write of
+the command completes when the sweep ends. After a core reset the sweep is followed by an idle unit that waits for a
+redirect.
 
 MBIST
 =====

@@ -2,10 +2,10 @@
 
 Cheyenne-IFU is the instruction fetch unit of a wide out-of-order server core. Every 1.25 ns cycle it reads a
 predicted pair of 32-byte blocks from a 32 KB four-way instruction cache, packs their live instructions into one
-eight-slot group and queues it for decode. A two-cycle next-pair loop through a 512-entry target table predicts each
-pair from the one two before. The unit holds 14 SRAM macros, a two-line fill buffer on a credit-based refill channel,
-a fetch queue of 16 entries, an APB3 register block, an IEEE 1149.1 TAP and a March C- MBIST engine, and is
-implemented flat in ASAP7 as the level `ifu`.
+eight-slot group and queues it for decode. A two-cycle next-pair loop through a target table of 256 pair
+predictions predicts each pair from the one two before. The unit holds 14 SRAM macros, a two-line fill buffer on a
+credit-based refill channel, a fetch queue of 16 entries, an APB3 register block, an IEEE 1149.1 TAP and a March
+C- MBIST engine, and is implemented flat in ASAP7 as the level `ifu`.
 
 ![routed layout of run R17: macros grey, cells by threshold-voltage flavour](runs/r17_route.png)
 
