@@ -138,12 +138,15 @@ module ifu_front_control (
   logic update_slot;
 
   assign wait_ends   = replay_wait && fill_idle && !wait_first;
-  assign update_slot = update_overdue
-                       || fill_gnt
+  assign update_slot = fill_gnt
                        || (replay_wait && !wait_ends)
                        || !pair_valid
                        || (!pair_second && !queue_ok);
-  assign update_write_request = update_pending && active && !redirect_valid && !miss_valid && update_slot;
+
+  // an overdue write also takes the edge that loads a redirect or rewinds a miss, because either can recur on every
+  // edge. The key register still loads there, and its read is repeated at the next edge as after any write.
+  assign update_write_request = active
+                                && (update_overdue || (update_pending && !redirect_valid && !miss_valid && update_slot));
 
   // sweep
   assign sweep_write     = state == StateSweep;

@@ -34,18 +34,19 @@ module ifu_update_port
   assign pending_next = (update_pending && !write_done) || accept;
 
   // age since acceptance
+  // overdue is a register, because it selects the target-table address over a redirect or a miss
   logic [3:0] age;
-
-  assign update_overdue = update_pending && (age == 4'd15);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       upd_ready      <= 1'b0;
       update_pending <= 1'b0;
+      update_overdue <= 1'b0;
       age            <= 4'd0;
     end else begin
       upd_ready      <= accept_enable && !pending_next;
       update_pending <= pending_next;
+      update_overdue <= pending_next && !accept && (update_overdue || (age == 4'd14));
       if (accept) begin
         age <= 4'd0;
       end else if (update_pending && !update_overdue) begin
