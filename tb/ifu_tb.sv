@@ -594,6 +594,44 @@ module ifu_tb;
                   p.b.taken, limit);
   endtask
 
+  // redirects accepted on consecutive edges from first_edge, one pair each
+  task automatic redirects_from(longint first_edge, pair_t list[$]);
+    longint previous_count;
+    while (cycle < first_edge - 1)
+      @(negedge clk);
+    if (cycle != first_edge - 1)
+      fail($sformatf("redirect for edge %0d offered late", first_edge));
+    previous_count = redirects_accepted;
+    foreach (list[position]) begin
+      redir_valid = 1'b1;
+      redir_pc = start_pc(list[position]);
+      redir_taken = list[position].a.taken;
+      redir_exit = list[position].a.exit_slot;
+      redir_target = {list[position].b.block, list[position].b.start};
+      redir_b_exit = list[position].b.exit_slot;
+      redir_b_taken = list[position].b.taken;
+      @(negedge clk);
+    end
+    redir_valid = 1'b0;
+    if (redirects_accepted - previous_count != list.size() || last_redirect_cycle != first_edge + list.size() - 1)
+      fail($sformatf("%0d of %0d redirects accepted from edge %0d, last at edge %0d", redirects_accepted -
+                     previous_count, list.size(), first_edge, last_redirect_cycle));
+  endtask
+
+  task automatic check_update_deadline(string what);
+    int waited;
+    waited = 0;
+    while (last_update_ready_rise <= last_update_cycle && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (last_update_ready_rise <= last_update_cycle)
+      fail($sformatf("%s: upd_ready still low 100 edges after acceptance", what));
+    else if (last_update_ready_rise - last_update_cycle > FORCED_WRITE_READY)
+      fail($sformatf("%s: upd_ready high again %0d edges after acceptance, expected %0d at the latest", what,
+                     last_update_ready_rise - last_update_cycle, FORCED_WRITE_READY));
+  endtask
+
   task automatic send_update(update_t u, int limit = 5000);
     longint previous_count;
     int waited;
@@ -908,6 +946,39 @@ module ifu_tb;
       if (table_index(start_pc(loop_pairs[position]), 1'b0) == row)
         return 1'b1;
     return loop_pairs.size() > 0 && table_index(start_pc(loop_pairs[0]), 1'b1) == row;
+  endfunction
+
+  // a two-ahead key on a row that no pair of the loop reads, of either kind
+  function automatic bit [43:2] spare_key();
+    bit [43:2] key;
+    bit clash;
+    do begin
+      key = {region_base + 39'h1_0000 + 39'($urandom_range(0, 4095)), 3'($urandom_range(0, 7))};
+      clash = 1'b0;
+      foreach (loop_pairs[position])
+        for (int kind = 0; kind < 2; kind++)
+          if (table_index(start_pc(loop_pairs[position]), kind[0]) == table_index(key, 1'b0))
+            clash = 1'b1;
+    end while (clash);
+    return key;
+  endfunction
+
+  // a line from which four sequential lines share no set with the loop, so their fills evict none of its lines
+  function automatic bit [43:6] spare_line(bit [43:6] first);
+    bit [43:6] line;
+    bit clash;
+    line = first;
+    do begin
+      clash = 1'b0;
+      foreach (loop_pairs[position])
+        for (int step = 0; step < 4; step++)
+          if (7'(line + 38'(step)) == loop_pairs[position].a.block[12:6]
+              || 7'(line + 38'(step)) == loop_pairs[position].b.block[12:6])
+            clash = 1'b1;
+      if (clash)
+        line = line + 38'd4;
+    end while (clash);
+    return line;
   endfunction
 
   task automatic train_loop();
@@ -1321,6 +1392,7 @@ module ifu_tb;
 
   task automatic test_update();
     pair_t extra [$];
+    int redirect_runs [3] = '{16, 32, 64};
     int rate;
     longint groups;
     longint updates_before;
@@ -1403,6 +1475,40 @@ module ifu_tb;
         fail($sformatf("forced update write: upd_ready high again %0d edges after acceptance, expected %0d",
                        last_update_ready_rise - last_update_cycle, FORCED_WRITE_READY));
       wait_cycles(5 + 7 * round);
+    end
+    // a redirect at the deadline, writing a spare row or a loop row unchanged
+    for (int round = 0; round < 4; round++) begin
+      update_t u;
+      if (round % 2 == 0)
+        u = make_update(spare_key(), 1'b0, random_pair(256));
+      else
+        u = make_update(start_pc(loop_pairs[round]), 1'b0, loop_pairs[(round + 2) % 8]);
+      send_update(u);
+      redirects_from(last_update_cycle + 15, '{loop_pairs[0]});
+      check_update_deadline($sformatf("redirect accepted 15 edges after the update, round %0d", round));
+      wait_cycles(40);
+    end
+    // redirects on every edge after the update
+    foreach (redirect_runs[index]) begin
+      pair_t list [$];
+      for (int position = 1; position < redirect_runs[index]; position++)
+        list.push_back(loop_pairs[position % 8]);
+      list.push_back(loop_pairs[0]);
+      send_update(make_update(spare_key(), 1'b0, random_pair(256)));
+      redirects_from(last_update_cycle + 1, list);
+      check_update_deadline($sformatf("redirects on %0d edges after the update", redirect_runs[index]));
+      wait_cycles(40);
+    end
+    // a redirect whose pair misses, reported in the cycle before the deadline
+    for (int round = 0; round < 2; round++) begin
+      bit [43:6] line;
+      line = spare_line(region_base[43:6] + 38'h800 + 38'(64 * round));
+      send_update(make_update(spare_key(), 1'b0, random_pair(256)));
+      redirects_from(last_update_cycle + 13, '{line_pair(line, 3'd0)});
+      check_update_deadline($sformatf("miss reported before the deadline, round %0d", round));
+      wait_groups(1, 300);
+      send_pair_redirect(loop_pairs[0]);
+      wait_cycles(100);
     end
 
     // read the one-ahead rows back through redirects
