@@ -219,7 +219,8 @@ Pipeline
 
 A redirect accepted at edge 0 offers its first group to decode after edge 5, and decode takes it at edge 6 when
 ``dec_ready`` is high. The limit is eight cycles, so the margin is three cycles when the group is counted as offered
-and two when it is counted as taken. A conflicting pair 0 adds one cycle.
+and two when it is counted as taken. A conflicting pair 0 adds one cycle, and so does an overdue update that is
+written at the edge at which pair 0 would read the table, since that read is repeated at the next edge.
 
 Conflicts and misses
 --------------------
