@@ -148,10 +148,13 @@ module ifu_fill (
   assign send_id = !request_waiting[0];
   assign sent_now = send ? {send_id, !send_id} : 2'b00;
 
-  // credits, judged against the count held before this edge
-  logic credit_error;
+  // credits held at the port in the pulse's own cycle. The request now on the port reaches the L2 a cycle after
+  // the pulse, but credit_count gave up its credit at the edge that sent it, so it is added back.
+  logic [1:0] port_credits;
+  logic       credit_error;
 
-  assign credit_error = credit_q && credit_count == 2'd2;
+  assign port_credits = credit_count + {1'b0, refill_req_valid};
+  assign credit_error = credit_q && port_credits >= 2'd2;
 
   // response beats
   logic       beat_expected;
