@@ -31,13 +31,18 @@ module ifu_l2_model (
   bit  hold_credits = 1'b0;
   bit  check_duplicates = 1'b1;
   bit  reply_in_reset = 1'b0;
+  longint extra_credit_cycle = -1;
 
   int     errors = 0;
   int     requests = 0;
   int     beats_sent = 0;
   int     credits_held = 0;
   int     credits_owed = 0;
+  int     credits_ahead = 0;
   longint cycle = 0;
+  longint request_cycle = -1;
+  int     extra_credits_sent = 0;
+  int     extra_credits_refused = 0;
   bit     outstanding [2] = '{1'b0, 1'b0};
   bit [43:6] outstanding_line [2] = '{'0, '0};
   int     line_requests [bit [43:6]];
@@ -95,6 +100,7 @@ module ifu_l2_model (
       automatic int latency = 0;
       automatic bit swap = 1'b0;
       requests++;
+      request_cycle = cycle;
       if (credits_held == 0) begin
         $display("BENCH FAIL l2: request for line %0h without a credit at %0t", {req_addr, 6'b0}, $realtime);
         errors++;
@@ -143,6 +149,7 @@ module ifu_l2_model (
       outstanding[1] = 1'b0;
       credits_held = 0;
       credits_owed = 2;
+      credits_ahead = 0;
       credit_due.delete();
     end
     if (refill_rst_n && credits_owed > 0 && credit_due.size() == 0) begin
@@ -152,8 +159,23 @@ module ifu_l2_model (
     end
     if (refill_rst_n && !hold_credits && credit_due.size() > 0 && credit_due[0] <= cycle) begin
       void'(credit_due.pop_front());
-      credits_held++;
+      if (credits_ahead > 0) begin
+        credits_ahead--;
+      end else begin
+        credits_held++;
+        req_credit <= 1'b1;
+      end
+    end else if (refill_rst_n && cycle == extra_credit_cycle) begin
+      extra_credits_sent++;
       req_credit <= 1'b1;
+      // a request in this cycle takes its credit first. A counted pulse stands for the next credit owed, so
+      // the channel keeps two credits in all.
+      if (credits_held - int'(req_valid) < 2) begin
+        credits_held++;
+        credits_ahead++;
+      end else begin
+        extra_credits_refused++;
+      end
     end
     if (stray_pending) begin
       rsp_valid <= 1'b1;

@@ -1122,6 +1122,127 @@ module ifu_tb;
     end
   endtask
 
+  // unit idle and both credits returned
+  task automatic wait_credits_returned(int limit);
+    int waited;
+    int quiet;
+    waited = 0;
+    quiet = 0;
+    while (quiet < 20 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      if (u_l2.idle() && u_l2.credits_held == 2 && u_l2.credit_due.size() == 0)
+        quiet++;
+      else
+        quiet = 0;
+    end
+    if (quiet < 20)
+      fail($sformatf("credits not returned after %0d cycles, the L2 holds %0d", limit, u_l2.credits_held));
+  endtask
+
+  // A pair on lines X and X + 1 that both miss, with the L2's credits held back. One extra credit pulse goes
+  // before the redirect, or placement cycles from the first request as timed by the trial before.
+  task automatic credit_pulse_trial(bit [43:6] line, bit before_redirect, int placement, string what,
+                                    inout int latency);
+    pair_t p;
+    bit [31:0] protocol_before;
+    bit [31:0] protocol_after;
+    longint requests_before;
+    int sent_before;
+    int refused_before;
+    int counted;
+    int refused;
+    int waited;
+    longint start;
+    p.a = normalise('{block: {line, 1'b1}, start: 3'd0, exit_slot: 3'd7, taken: 1'b0});
+    p.b = sequential_desc({line + 38'd1, 1'b0});
+    park(4000);
+    wait_credits_returned(2000);
+    apb_read(REG_PROTOCOL, protocol_before);
+    u_l2.hold_credits = 1'b1;
+    requests_before = u_l2.requests;
+    sent_before = u_l2.extra_credits_sent;
+    refused_before = u_l2.extra_credits_refused;
+
+    // pulse and redirect
+    if (before_redirect) begin
+      u_l2.extra_credit_cycle = u_l2.cycle + 4;
+      wait_cycles(10);
+    end
+    send_pair_redirect(p);
+    start = u_l2.cycle;
+    if (!before_redirect)
+      u_l2.extra_credit_cycle = start + latency + placement;
+    ready_hold_low = 1'b0;
+
+    // first request
+    waited = 0;
+    while (u_l2.requests == requests_before && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (u_l2.requests == requests_before) begin
+      fail($sformatf("%s: no refill request after the redirect", what));
+      return;
+    end
+    if (before_redirect)
+      latency = int'(u_l2.request_cycle - start);
+    else if (u_l2.extra_credit_cycle - u_l2.request_cycle != placement)
+      fail($sformatf("%s: credit pulse at L2 cycle %0d, first request at %0d", what, u_l2.extra_credit_cycle,
+                     u_l2.request_cycle));
+
+    // requests within the credits held at the ports
+    wait_cycles(300);
+    refused = u_l2.extra_credits_refused - refused_before;
+    counted = u_l2.extra_credits_sent - sent_before - refused;
+    if (u_l2.extra_credits_sent - sent_before != 1)
+      fail($sformatf("%s: extra credit pulse not sent", what));
+    if (u_l2.requests - requests_before != 2 + counted)
+      fail($sformatf("%s: %0d requests with credits held back, expected %0d", what, u_l2.requests - requests_before,
+                     2 + counted));
+    apb_expect(REG_PROTOCOL, 32'hffff_ffff, protocol_before + 32'(refused), $sformatf("%s protocol count", what));
+
+    // waiting miss served once credits return
+    u_l2.hold_credits = 1'b0;
+    wait_line_request(line + 38'd2, 1, 400, $sformatf("%s further miss", what));
+    park(4000);
+    apb_read(REG_PROTOCOL, protocol_after);
+    if (protocol_after != protocol_before + 32'(refused))
+      fail($sformatf("%s: PROTOCOL reads %0d once the credits returned, expected %0d", what, protocol_after,
+                     protocol_before + 32'(refused)));
+  endtask
+
+  // extra credit pulses with two credits held, judged by the credits held at the ports in the pulse's own cycle
+  task automatic check_credit_pulses();
+    bit [43:6] base;
+    int latency;
+    base = 38'h00_0163_0000;
+    latency = 0;
+    u_l2.latency_min = 12;
+    u_l2.latency_max = 12;
+    u_l2.beat_order = 1;
+    ready_percent = 100;
+    core_reset(4);
+    wait_ready(2000);
+
+    // no request near the pulse
+    credit_pulse_trial(base, 1'b1, 0, "credit pulse with no request", latency);
+    apb_expect(REG_STATUS, 32'h1, 32'h1, "status after a refused credit pulse");
+    apb_write(REG_STATUS, 32'h1);
+
+    // one cycle before the first request
+    credit_pulse_trial(base + 38'h40, 1'b0, -1, "credit pulse one cycle before a request", latency);
+
+    // same cycle as the first request
+    credit_pulse_trial(base + 38'h80, 1'b0, 0, "credit pulse with a request", latency);
+    apb_write(REG_PROTOCOL, 32'h0);
+    apb_write(REG_STATUS, 32'h1);
+    u_l2.beat_order = 0;
+    u_l2.latency_min = 6;
+    u_l2.latency_max = 30;
+    check_no_protocol_error();
+  endtask
+
   task automatic test_refill();
     bit [31:0] misses;
     longint requests_before;
@@ -1216,6 +1337,8 @@ module ifu_tb;
 
     check_set_fills();
     check_no_protocol_error();
+
+    check_credit_pulses();
   endtask
 
   task automatic test_redirect();
