@@ -27,7 +27,8 @@ if {!$shift_clocks_in_phase} {
 
 # core and jtag crossing
 # clk and tck are asynchronous; the mbist start level and the done and running bits cross through synchronizers, and the
-# fail bits are held stable while done is set, so both directions are bounded by one core period and have no hold check
+# fail bits change only while the synchronized done is 0, so both directions are bounded by one core period and have
+# no hold check
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks tck]
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -284,7 +284,7 @@ module ifu #(
     .q     (mbist_start_sync)
   );
 
-  // the fail bits need no synchronizer, because they are held still while done is set
+  // the fail bits need no synchronizer, because they change only while the synchronized done is 0
   // this synchronizer has no reset, so that trst_n stays a purely asynchronous reset
   ifu_sync #(
     .WIDTH (2)

@@ -60,6 +60,8 @@ module ifu_mbist (
   logic        address_last;
   logic        op_last;
   logic [2:0]  next_element;
+  logic        take_macros;
+  logic        run_complete;
 
   // march c- element decode
   assign element_down = element == 3'd3 || element == 3'd4;
@@ -78,6 +80,9 @@ module ifu_mbist (
   assign op_last = element == LastElement && address_last;
   assign next_element = element + 3'd1;
 
+  assign take_macros = state == StateRequest && mbist_start_sync && mbist_grant;
+  assign run_complete = state == StateDrain && mbist_start_sync && drain_count == 2'd2;
+
   // sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,13 +94,11 @@ module ifu_mbist (
       owns_macros <= 1'b0;
       done <= 1'b0;
       running <= 1'b0;
-      fail_hold <= '0;
     end else begin
       case (state)
         StateIdle: begin
           if (mbist_start_sync) begin
             state <= StateRequest;
-            fail_hold <= '0;
           end
         end
 
@@ -146,7 +149,6 @@ module ifu_mbist (
             state <= StateDone;
             done <= 1'b1;
             running <= 1'b0;
-            fail_hold <= mbist_fail;
           end
         end
 
@@ -165,6 +167,17 @@ module ifu_mbist (
           running <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // fail bits
+  // a core reset leaves the fail bits as they are, because the tap can still capture the old done for two tck
+  // edges after the reset clears it. a new run clears them as it takes the macros, which is a sweep after done fell.
+  always_ff @(posedge clk) begin
+    if (rst_n && take_macros) begin
+      fail_hold <= '0;
+    end else if (rst_n && run_complete) begin
+      fail_hold <= mbist_fail;
     end
   end
 
@@ -187,7 +200,7 @@ module ifu_mbist (
       check <= 1'b0;
       check_short <= 1'b0;
       expect_value <= op_data;
-      clear <= state == StateRequest && mbist_start_sync && mbist_grant;
+      clear <= take_macros;
       if (state == StateRun && mbist_start_sync) begin
         op_ce <= 1'b1;
         op_we <= op_is_write;

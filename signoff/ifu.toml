@@ -124,4 +124,4 @@ reason = "read data is held while the acknowledge is up and is taken only after 
 scheme = "qualified"
 from = ["u_mbist.mbist_fail_hold"]
 to = ["u_tap.dr_shift"]
-reason = "the fail bits are held stable while done is set and are captured only when the synchronised done is 1"
+reason = "the fail bits are loaded at the edge that sets done and cleared only as the next run takes the macros, at least a 256-cycle sweep after done falls, and a core reset leaves them, so they are still whenever the synchronised done is 1, the only time they are captured"

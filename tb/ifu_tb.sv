@@ -21,6 +21,8 @@ module ifu_tb;
   localparam int UPDATE_DEADLINE = 18;
   localparam int FORCED_WRITE_READY = 17;
   localparam int SWEEP_CYCLES = 256;
+  localparam real TCK_PERIOD_NS = 20.0;
+  localparam int RESET_PHASES = 16;
 
   // clocks and resets
 
@@ -2037,6 +2039,81 @@ module ifu_tb;
     wait_cycles(SWEEP_CYCLES + 50);
   endtask
 
+  // rst_n falls after a failing run with the start level still 1, at RESET_PHASES phases of tck, and MBIST_STATUS
+  // is captured at the first or the second rising tck edge after it
+  task automatic status_across_core_reset(string path, int row, int bit_index, int fail_index);
+    bit [63:0] data;
+    bit [13:0] fails;
+    bit done;
+    bit running;
+    int done_reads;
+    done_reads = 0;
+    ifu_bench_pkg::fault_path = path;
+    ifu_bench_pkg::fault_row = row;
+    ifu_bench_pkg::fault_bit = bit_index;
+    mbist_start(1'b1);
+    note_sweep();
+    for (int phase = 0; phase < RESET_PHASES; phase++) begin
+      for (int capture_edge = 1; capture_edge <= 2; capture_edge++) begin
+        string where;
+        where = $sformatf("phase %0d of %0d, capture at tck edge %0d after rst_n", phase, RESET_PHASES,
+                          capture_edge);
+        mbist_wait_done(fails);
+        if (fails != 14'(1 << fail_index))
+          fail($sformatf("fault in %s gave fail bits %b before the reset, %s", path, fails, where));
+
+        // the status register is still selected, so the third rising edge from Run-Test/Idle is the capture
+        fork
+          begin
+            u_jtag.clock(1'b1);
+            u_jtag.clock(1'b0);
+            u_jtag.clock(1'b0);
+            u_jtag.shift(16, 64'h0, data);
+            u_jtag.clock(1'b1);
+            u_jtag.clock(1'b0);
+          end
+          begin
+            repeat (3 - capture_edge)
+              @(posedge tck);
+            #((phase + 0.25) * TCK_PERIOD_NS / RESET_PHASES);
+            rst_n = 1'b0;
+            reset_streams();
+            groups_since_clear = 0;
+            backend_waiting = 1'b0;
+          end
+        join
+
+        // read zero unless done, and never a pass for a failing run
+        done = data[0];
+        running = data[1];
+        fails = data[15:2];
+        if (running)
+          fail($sformatf("MBIST_STATUS %b reads running after a finished run, %s", data[15:0], where));
+        if (done && fails != 14'(1 << fail_index))
+          fail($sformatf("MBIST_STATUS %b reads done with fail bits %b, expected bit %0d, %s", data[15:0], fails,
+                         fail_index, where));
+        if (!done && fails != 0)
+          fail($sformatf("MBIST_STATUS %b reads fail bits without done, %s", data[15:0], where));
+        if (done)
+          done_reads++;
+
+        // settled in reset, then a new run from the start level
+        mbist_status(done, running, fails);
+        if (done || running || fails != 0)
+          fail($sformatf("MBIST_STATUS in core reset: done %0d running %0d fails %b, %s", done, running, fails,
+                         where));
+        @(negedge clk);
+        rst_n = 1'b1;
+        note_sweep();
+      end
+    end
+    $display("MBIST_STATUS across core reset: done read in %0d of %0d captures", done_reads, 2 * RESET_PHASES);
+    mbist_wait_done(fails);
+    ifu_bench_pkg::fault_path = "";
+    mbist_start(1'b0);
+    wait_cycles(SWEEP_CYCLES + 50);
+  endtask
+
   task automatic test_fault();
     int group;
     string half;
@@ -2046,6 +2123,7 @@ module ifu_tb;
                   2 * group + seed % 2);
     planted_fault("u_tag_b_lo", 5 + seed % 100, 40, 10);
     planted_fault("u_target_ram_1", 200, 63, 13);
+    status_across_core_reset("u_tag_a_hi", 3 + seed % 120, 17, 9);
     region_base = 39'h0_1400_0000;
     build_loop(6, 0, region_base);
     train_loop();
@@ -2090,6 +2168,7 @@ module ifu_tb;
     case (name)
       "workload", "conflict": limit_us = 60.0;
       "jtag": limit_us = 250.0;
+      "fault": limit_us = 400.0;
       default: limit_us = 150.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", limit_us));
