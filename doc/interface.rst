@@ -829,8 +829,10 @@ Data registers
        is captured as 1.
 
 ``done`` and ``running`` come from ``clk`` through a two-flop synchronizer on ``tck``, so Capture-DR sees them two
-rising ``tck`` edges late. The fail bits are not synchronized. They are held still from the ``clk`` edge that sets
-``done`` until the run is released, and are captured only while the synchronized ``done`` is 1.
+rising ``tck`` edges late. The fail bits are not synchronized. They are loaded at the ``clk`` edge that sets ``done``
+and held still until the next run takes the macros, which is at least a sweep after ``done`` falls. A core reset
+leaves them as they are, because the synchronized ``done`` can still be 1 for two rising ``tck`` edges after the
+reset clears ``done``. They are captured only while the synchronized ``done`` is 1.
 
 MBIST
 =====

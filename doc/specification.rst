@@ -355,10 +355,13 @@ Core reset alone
    While ``rst_n`` is asserted, ``redir_ready``, ``upd_ready``, ``dec_valid`` and ``refill_req_valid`` are low and
    ``refill_rst_n`` is low. Credit pulses and refill beats are ignored. The pipeline, fetch queue, fill buffer,
    credit count, update buffer, MBIST engine and every core-domain register are reset, so ``CTRL.table_enable`` is 1
-   and the counters and status bits are 0. Macro contents are not reset. The APB side answers ``ID`` and completes
-   every core-register access with an error. The TAP keeps running and ``MBIST_CTRL`` keeps its value, but a running
-   MBIST ends and ``MBIST_STATUS`` reads zero. After release, ``refill_rst_n`` rises, the sweep runs and the unit then
-   waits for a redirect. If the start level is still 1, a new MBIST run begins after the sweep.
+   and the counters and status bits are 0. Macro contents and the MBIST fail bits are not reset. The APB side
+   answers ``ID`` and completes every core-register access with an error. The TAP keeps running and ``MBIST_CTRL``
+   keeps its value, but a running MBIST ends. A Capture-DR of ``MBIST_STATUS`` at the first or second rising
+   ``tck`` edge after ``rst_n`` falls can still read the status from before the reset, with its fail bits, because
+   ``done`` and ``running`` pass a two-flop synchronizer. From the third edge on it reads zero. After release,
+   ``refill_rst_n`` rises, the sweep runs and the unit then waits for a redirect. If the start level is still 1, a
+   new MBIST run begins after the sweep.
 
 APB reset alone
    While ``presetn`` is asserted the APB slave is idle with ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` at 0,
