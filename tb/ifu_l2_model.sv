@@ -26,6 +26,9 @@ module ifu_l2_model (
   // settings, changed by the testbench
   int  latency_min = 6;
   int  latency_max = 30;
+  int  beat_gap_min = 1;
+  int  beat_gap_max = 4;
+  int  next_latencies [$];
   int  beat_order = 0;
   int  credit_delay = 2;
   bit  hold_credits = 1'b0;
@@ -113,6 +116,8 @@ module ifu_l2_model (
       outstanding[req_id] = 1'b1;
       outstanding_line[req_id] = req_addr;
       latency = latency_min + int'($urandom_range(0, latency_max - latency_min));
+      if (next_latencies.size() > 0)
+        latency = next_latencies.pop_front();
       case (beat_order)
         1: swap = 1'b0;
         2: swap = 1'b1;
@@ -126,7 +131,7 @@ module ifu_l2_model (
       second_beat = first_beat;
       second_beat.beat = !swap;
       second_beat.data = block_data({req_addr, !swap});
-      second_beat.due = cycle + latency + int'($urandom_range(1, 4));
+      second_beat.due = cycle + latency + int'($urandom_range(beat_gap_min, beat_gap_max));
       schedule.push_back(first_beat);
       schedule.push_back(second_beat);
     end
