@@ -21,6 +21,9 @@ module ifu_tb;
   localparam int UPDATE_DEADLINE = 18;
   localparam int FORCED_WRITE_READY = 17;
   localparam int SWEEP_CYCLES = 256;
+  // a redirect that meets one or two fill write bursts waits for them, so it is held to the worst latency
+  // measured for that case and not to the eight cycles of a redirect with no fill
+  localparam int BURST_REDIRECT_LATENCY = 18;
 
   // clocks and resets
 
@@ -214,6 +217,10 @@ module ifu_tb;
   longint release_cycle = 0;
   int     latency_last = -1;
   bit     latency_armed = 1'b0;
+  pair_t  latency_pair = '0;
+  group_t latency_group = '0;
+  int     fill_beats [2] = '{0, 0};
+  longint fill_done_cycles [$];
   int     reset_low_edges = 0;
   int     redirect_wait = 0;
   int     update_wait = 0;
@@ -414,6 +421,15 @@ module ifu_tb;
                        dec_valid));
     end
 
+    // refill entries completed, as the edges of their second beats
+    if (refill_rst_n === 1'b1 && refill_req_valid === 1'b1)
+      fill_beats[refill_req_id] = 0;
+    if (refill_rst_n === 1'b1 && refill_rsp_valid === 1'b1) begin
+      fill_beats[refill_rsp_id]++;
+      if (fill_beats[refill_rsp_id] == 2)
+        fill_done_cycles.push_back(cycle);
+    end
+
     if (upd_ready === 1'b1 && !previous_upd_ready)
       last_update_ready_rise = cycle;
     previous_upd_ready = upd_ready === 1'b1;
@@ -442,6 +458,7 @@ module ifu_tb;
         conflict_groups++;
       if (latency_armed) begin
         latency_last = int'(cycle - last_redirect_cycle);
+        latency_group = seen;
         latency_armed = 1'b0;
       end
       score_group(seen);
@@ -457,6 +474,7 @@ module ifu_tb;
       last_redirect_cycle = cycle;
       latency_armed = 1'b1;
       pair_zero = redirect_pair(redir_pc, redir_taken, redir_exit, redir_target, redir_b_exit, redir_b_taken);
+      latency_pair = pair_zero;
       score_redirect(pair_zero);
       if (backend_enable)
         backend_restart(redir_pc);
@@ -817,6 +835,7 @@ module ifu_tb;
   // programs
 
   bit [43:5] region_base = 39'h0;
+  bit [43:6] spare_line_next = 38'h0;
 
   function automatic bit [43:5] random_block(int span);
     return region_base + 39'($urandom_range(0, span - 1));
@@ -967,6 +986,106 @@ module ifu_tb;
     out_of_reset = 1'b1;
   endtask
 
+  // the first group of the last redirect, with its latency, checked against the model
+  task automatic check_redirect_latency(int limit, string what, output int latency);
+    int waited;
+    waited = 0;
+    while (latency_armed && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    latency = latency_last;
+    if (latency_armed) begin
+      fail($sformatf("%s: no group within 200 cycles of the redirect", what));
+      latency = 200;
+    end else if (latency_group != make_group(latency_pair)) begin
+      fail($sformatf("%s: first group %s, expected %s", what, group_fields(latency_group),
+                     group_fields(make_group(latency_pair))));
+    end
+    if (latency > limit)
+      fail($sformatf("%s: redirect latency %0d cycles, limit %0d", what, latency, limit));
+  endtask
+
+  // a line of a set that no loop block uses, so that its fill never evicts the loop
+  function automatic bit [43:6] spare_line();
+    bit loop_set [128];
+    foreach (loop_set[set_index])
+      loop_set[set_index] = 1'b0;
+    foreach (loop_pairs[position]) begin
+      loop_set[loop_pairs[position].a.block[12:6]] = 1'b1;
+      loop_set[loop_pairs[position].b.block[12:6]] = 1'b1;
+    end
+    do
+      spare_line_next++;
+    while (loop_set[spare_line_next[12:6]]);
+    return spare_line_next;
+  endfunction
+
+  // a pair that misses on one line, or on two when A is taken, trained to continue into the loop
+  task automatic train_missing_pair(bit two_lines, output pair_t missing);
+    bit [43:6] first_line;
+    bit [43:6] second_line;
+    first_line = spare_line();
+    second_line = spare_line();
+    for (int start = 0; start < 8; start++) begin
+      if (two_lines) begin
+        missing.a = normalise('{block: {first_line, 1'b0}, start: 3'(start), exit_slot: 3'd6, taken: 1'b1});
+        missing.b = normalise('{block: {second_line, 1'b1}, start: 3'd2, exit_slot: 3'd7, taken: 1'b0});
+      end else begin
+        missing = line_pair(first_line, 3'(start));
+      end
+      if (!loop_row(table_index(start_pc(missing), 1'b0)) && !loop_row(table_index(start_pc(missing), 1'b1)))
+        break;
+    end
+    send_update(make_update(start_pc(missing), 1'b1, loop_pairs[0]));
+    send_update(make_update(start_pc(missing), 1'b0, loop_pairs[1]));
+  endtask
+
+  // a redirect to the running loop, accepted a set number of edges after the second beat of the first fill. The
+  // L2 sends each line's beats in consecutive cycles, the first line's 20 cycles after its request.
+  task automatic burst_redirect(bit two_lines, int second_delay, int after_beat, string what, output int latency);
+    pair_t missing;
+    longint requests_before;
+    longint request_edge;
+    int waited;
+    train_missing_pair(two_lines, missing);
+    wait_l2_idle(2000);
+    wait_cycles(16);
+
+    u_l2.beat_order = 1;
+    u_l2.beat_gap_min = 1;
+    u_l2.beat_gap_max = 1;
+    u_l2.next_latencies = two_lines ? '{20, second_delay} : '{20};
+    fill_done_cycles.delete();
+    requests_before = u_l2.requests;
+    send_pair_redirect(missing);
+    waited = 0;
+    while (u_l2.requests == requests_before && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (u_l2.requests == requests_before)
+      fail($sformatf("%s: no refill request for the missing pair", what));
+    request_edge = cycle;
+
+    // valid rises at the next falling edge, so the redirect is sent two edges before the accepting one
+    while (cycle < request_edge + 21 + after_beat - 2)
+      @(negedge clk);
+    send_pair_redirect(loop_pairs[0]);
+    check_redirect_latency(BURST_REDIRECT_LATENCY, what, latency);
+
+    wait_l2_idle(2000);
+    if (fill_done_cycles.size() != (two_lines ? 2 : 1))
+      fail($sformatf("%s: %0d fills completed", what, fill_done_cycles.size()));
+    else
+      $display("%s: redirect accepted at second beat + %0d, first group at accept + %0d", what,
+               last_redirect_cycle - fill_done_cycles[0], latency);
+    u_l2.next_latencies.delete();
+    u_l2.beat_order = 0;
+    u_l2.beat_gap_min = 1;
+    u_l2.beat_gap_max = 4;
+  endtask
+
   // tests
 
   task automatic test_workload();
@@ -974,6 +1093,7 @@ module ifu_tb;
     longint groups;
     longint requests_before;
     int latency_worst;
+    int burst_latency;
     region_base = 39'h0_0123_4500;
     build_loop(16, 0, region_base);
     train_loop();
@@ -990,14 +1110,23 @@ module ifu_tb;
     wait_cycles(64);
     requests_before = u_l2.requests;
     measure_rate(2400, rate, groups);
-    $display("FIGURE groups_per_kcycle %0d", rate);
-    $display("FIGURE redirect_latency_cycles %0d", latency_worst);
     if (u_l2.requests != requests_before)
       fail("refill requests during the measured window");
     if (rate < 1000)
       fail($sformatf("sustained rate %0d groups per 1000 cycles (%0d groups in 2400 cycles)", rate, groups));
     if (latency_worst > 8 || latency_worst < 1)
       fail($sformatf("redirect latency %0d cycles", latency_worst));
+
+    // worst redirects against fill write bursts, after the measured window
+    spare_line_next = region_base[43:6] + 38'h4000;
+    burst_redirect(1'b0, 0, 2, "one fill burst", burst_latency);
+    if (burst_latency > latency_worst)
+      latency_worst = burst_latency;
+    burst_redirect(1'b1, 25, 1, "two fill bursts", burst_latency);
+    if (burst_latency > latency_worst)
+      latency_worst = burst_latency;
+    $display("FIGURE groups_per_kcycle %0d", rate);
+    $display("FIGURE redirect_latency_cycles %0d", latency_worst);
     check_group_counter();
     check_no_protocol_error();
   endtask
@@ -1316,6 +1445,8 @@ module ifu_tb;
     end
     u_l2.latency_min = 6;
     u_l2.latency_max = 30;
+    check_no_protocol_error();
+
     check_no_protocol_error();
   endtask
 
