@@ -1447,6 +1447,17 @@ module ifu_tb;
     u_l2.latency_max = 30;
     check_no_protocol_error();
 
+    // redirect 2 to 5 edges after the second beat of a fill
+    ready_hold_low = 1'b0;
+    ready_percent = 100;
+    build_loop(8, 0, region_base + 39'h8000);
+    train_loop();
+    start_loop(2);
+    spare_line_next = region_base[43:6] + 38'h6000;
+    for (int after_beat = 2; after_beat <= 5; after_beat++) begin
+      int latency;
+      burst_redirect(1'b0, 0, after_beat, "one fill burst", latency);
+    end
     check_no_protocol_error();
   endtask
 
