@@ -222,6 +222,11 @@ A redirect accepted at edge 0 offers its first group to decode after edge 5, and
 and two when it is counted as taken. A conflicting pair 0 adds one cycle, and so does an overdue update that is
 written at the edge at which pair 0 would read the table, since that read is repeated at the next edge.
 
+A redirect accepted during a fill's write burst misses the eight-cycle limit. Pair 0 reads its tags only after the
+burst ends, and a second burst whose line became ready in the meantime also goes first. Decode then takes the first
+group up to 18 edges after the accepting edge, and up to 12 with one burst. The bench's latency figure
+(``redirect_latency_cycles``) is this worst case.
+
 Conflicts and misses
 --------------------
 
@@ -792,7 +797,9 @@ Verification
 The specification and a reference model come before the RTL. A self-checking top-level testbench compares the unit
 with the reference model in a set of bench runs selected by ``+test=NAME``. The sustained workload run
 (``+test=workload``) streams conflict-free pairs from a warm cache with decode always ready. It prints
-``FIGURE groups_per_kcycle``, which must be at least 1000, and ``FIGURE redirect_latency_cycles``, which must be at
-most 8, and gives the activity for power. The refill channel and the fill pipeline are model-checked, as described
+``FIGURE groups_per_kcycle``, which must be at least 1000, and gives the activity for power. After the measured
+window it redirects during one and during two fill write bursts and prints ``FIGURE redirect_latency_cycles``, the
+worst latency of all its redirects, which the limit holds to 8 and which the write bursts take to 18 (see
+Pipeline). The refill channel and the fill pipeline are model-checked, as described
 in the Protocol models document. Further checks cover a scan shift through every chain, a four-state simulation in
 which no control output is unknown after reset, and MBIST on the final netlist.

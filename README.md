@@ -48,7 +48,7 @@ buffers at 3.92% of cell area.
 | target (specification) | measured | run, commit |
 | --- | --- | --- |
 | one group per cycle on the sustained workload (1000 per 1000 cycles) | 1000 | R17 sign-off, bench `+test=workload` |
-| redirect to first group within 8 cycles | 6 edges | R17 sign-off |
+| redirect to first group within 8 cycles | 18 edges, from a redirect accepted during two fill write bursts that run back to back (12 with one burst, 6 with no fill); not met, listed in `signoff/pending` | bench `+test=workload` |
 | 800 MHz, setup at SS 0.63 V 100 C, 40 ps uncertainty, 5% OCV | -12.8 ps in func (1 of 24,377 endpoints, `u_front.u_bank_group_3.u_ram_lo.bypass[41]`), +6.0 ps in capture, +3.7 ps in mbist, +419.0 ps in shift; estimate; not met (R16: +6.5 ps in func, met) | R17, 87d57ae |
 | hold at SS and FF, 10 ps uncertainty | +4.6 ps at FF, +12.1 ps at TT and +20.8 ps at SS in every mode; estimate; met | R17, 87d57ae |
 | port budgets (redirect, update 600 ps; decode 500 ps; refill 550/450 ps; APB 4 ns; JTAG 8 ns) | in every mode's SDC from the mean clock arrival; sdc, constrained and exceptions pass; the 947 `clk` port registers within 35.7 ps of the mean at SS (limit 62.5 ps) | R17, 87d57ae |
