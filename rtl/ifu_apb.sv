@@ -115,16 +115,17 @@ module ifu_apb (
   assign apb_pslverr = slverr;
 
   // crossings
+  // the synchronizers into pclk have no reset, so that an apb reset never hides the state of the core side
   ifu_sync u_ack_sync (
     .clk   (pclk),
-    .rst_n (rst_apb_n),
+    .rst_n (1'b1),
     .d     (ack),
     .q     (ack_sync)
   );
 
   ifu_sync u_core_active_sync (
     .clk   (pclk),
-    .rst_n (rst_apb_n),
+    .rst_n (1'b1),
     .d     (rst_core_n),
     .q     (core_active)
   );

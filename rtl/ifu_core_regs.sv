@@ -54,7 +54,11 @@ module ifu_core_regs (
       if (ack && !req_sync) begin
         ack <= 1'b0;
       end
-      if (invalidate_wait && invalidate_done) begin
+
+      // an apb reset drops the request under a waiting invalidate, whose sweep then runs on unanswered
+      if (invalidate_wait && !req_sync) begin
+        invalidate_wait <= 1'b0;
+      end else if (invalidate_wait && invalidate_done) begin
         invalidate_wait <= 1'b0;
         ack <= 1'b1;
       end

@@ -14,6 +14,7 @@ module ifu_apb_driver (
 
   int errors = 0;
   bit busy = 1'b0;
+  bit abandon = 1'b0;
 
   initial begin
     psel = 1'b0;
@@ -24,6 +25,7 @@ module ifu_apb_driver (
   end
 
   // one transfer, with waits counting access-phase cycles that have pready low
+  // abandon ends the transfer without an answer, as a master does when presetn falls
   task automatic access(input bit write, input bit [11:0] addr, input bit [31:0] wdata, output bit [31:0] rdata,
                         output bit slverr, output int waits);
     int limit;
@@ -41,7 +43,7 @@ module ifu_apb_driver (
     waits = 0;
     forever begin
       @(posedge pclk);
-      if (pready === 1'b1)
+      if (pready === 1'b1 || abandon)
         break;
       waits++;
       if (waits > limit) begin

@@ -1509,6 +1509,66 @@ module ifu_tb;
     wait_cycles(cycles);
   endtask
 
+  // apb reset against the register handshake
+  task automatic check_apb_reset_handshake();
+    bit [31:0] data;
+    bit slverr;
+    int waits;
+
+    // an invalidate-all write abandoned mid-sweep, then a write of 0 to CTRL begun soon after the release
+    for (int trial = 0; trial < 6; trial++) begin
+      int offset;
+      int gap;
+      offset = 40 + 80 * (trial / 2);
+      gap = 3 + trial % 2;
+      fork
+        u_apb.access(1'b1, REG_CMD, 32'h1, data, slverr, waits);
+        begin
+          wait (apb_penable === 1'b1);
+          note_sweep();
+          wait_cycles(offset);
+          u_apb.abandon = 1'b1;
+          apb_reset(4);
+        end
+      join
+      u_apb.abandon = 1'b0;
+      repeat (gap - 1)
+        @(negedge pclk);
+      u_apb.access(1'b1, REG_CTRL, 32'h0, data, slverr, waits);
+      if (slverr)
+        fail($sformatf("write begun %0d cycles after an apb reset %0d cycles into a sweep answered with pslverr", gap,
+                       offset));
+      u_apb.access(1'b0, REG_CTRL, 0, data, slverr, waits);
+      if (slverr || data != 32'h0)
+        fail($sformatf("apb reset %0d cycles into a sweep, write of 0 begun %0d cycles after: CTRL %h pslverr %0d",
+                       offset, gap, data, slverr));
+      apb_write(REG_CTRL, 32'h1);
+    end
+
+    // a core-register read begun in reset or in the first cycles after the release
+    for (int delay = -1; delay < 3; delay++) begin
+      if (delay < 0) begin
+        fork
+          apb_reset(5);
+          begin
+            repeat (2)
+              @(negedge pclk);
+            u_apb.access(1'b0, REG_CTRL, 0, data, slverr, waits);
+          end
+        join
+      end else begin
+        apb_reset(5);
+        repeat (delay)
+          @(negedge pclk);
+        u_apb.access(1'b0, REG_CTRL, 0, data, slverr, waits);
+      end
+      if (slverr || data != 32'h1)
+        fail($sformatf("CTRL read begun %s: %h pslverr %0d",
+                       (delay < 0) ? "in apb reset" : $sformatf("%0d cycles after presetn rose", delay + 1), data,
+                       slverr));
+    end
+  endtask
+
   task automatic test_reset();
     bit [31:0] data;
     bit slverr;
@@ -1666,6 +1726,9 @@ module ifu_tb;
     wait_cycles(50);
     if (cycle - last_transfer_cycle > 20)
       fail("fetch stopped across a TAP reset");
+
+    // register handshake across one-sided resets
+    check_apb_reset_handshake();
     ready_percent = 100;
     wait_cycles(100);
     check_no_protocol_error();
