@@ -14,10 +14,10 @@ set_clock_uncertainty -setup 40 [get_clocks tck]
 set_clock_uncertainty -hold 10 [get_clocks tck]
 
 # core and apb crossing
-# clk and pclk are asynchronous and meet only in the request and acknowledge handshake and the reset flag, each behind a
-# two-flop synchronizer, so both directions are bounded by one core period and have no hold check. In scan shift the
-# tester drives both clocks in phase and the chains pass between them through lockup latches, so there they are timed
-# as one clock.
+# clk and pclk are asynchronous and meet only in the request and acknowledge handshake and the reset flag handshake,
+# each behind a two-flop synchronizer, so both directions are bounded by one core period and have no hold check. In scan
+# shift the tester drives both clocks in phase and the chains pass between them through lockup latches, so there they
+# are timed as one clock.
 if {!$shift_clocks_in_phase} {
   set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks pclk]
   set_max_delay -ignore_clock_latency 1250 -from [get_clocks pclk] -to [get_clocks clk]

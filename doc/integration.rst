@@ -121,10 +121,10 @@ Clocks
      - 235.4, 183.5, 155.1
 
 ``pclk`` and ``tck`` are asynchronous to ``clk`` and to each other. Inside the unit ``clk`` meets ``pclk`` only in
-the APB request and acknowledge handshake and the core reset flag, and meets ``tck`` only in the MBIST start level
-and the MBIST status. Each of these crosses through a two-flop synchronizer or is held stable behind one, so the
-constraints bound the crossings at 1.25 ns with no hold check and the chip may give the three clocks any phase. The
-frequencies above are the highest that the constraints time.
+the APB request and acknowledge handshake and the handshake of the core reset flag, and meets ``tck`` only in the
+MBIST start level and the MBIST status. Each of these crosses through a two-flop synchronizer or is held stable
+behind one, so the constraints bound the crossings at 1.25 ns with no hold check and the chip may give the three
+clocks any phase. The frequencies above are the highest that the constraints time.
 
 The unit receives ``clk`` as an ordinary clock port and has no port on the 3.2 GHz clock. A neighbour that runs on
 the 3.2 GHz clock must launch and capture its side of a ``clk`` interface in the phase of ``clk``, either with

@@ -40,10 +40,13 @@ module ifu_apb (
   logic [31:0] hold_wdata;
 
   logic        ack_sync;
+  logic        core_reset_sync;
   logic        core_active;
   logic        req_sync;
   logic        ack;
   logic [31:0] core_rdata;
+  logic        reset_flag;
+  logic        reset_seen;
 
   // an access phase also starts a transfer, because its setup phase can fall in the last cycle of reset
   assign start = apb_psel && !pending && !ready;
@@ -123,11 +126,20 @@ module ifu_apb (
     .q     (ack_sync)
   );
 
-  ifu_sync u_core_active_sync (
+  ifu_sync u_reset_flag_sync (
     .clk   (pclk),
     .rst_n (1'b1),
-    .d     (rst_core_n),
-    .q     (core_active)
+    .d     (reset_flag),
+    .q     (core_reset_sync)
+  );
+
+  assign core_active = !core_reset_sync;
+
+  ifu_sync u_reset_seen_sync (
+    .clk   (clk),
+    .rst_n (rst_core_n),
+    .d     (core_reset_sync),
+    .q     (reset_seen)
   );
 
   ifu_sync u_req_sync (
@@ -147,6 +159,8 @@ module ifu_apb (
     .wdata               (hold_wdata),
     .ack                 (ack),
     .rdata               (core_rdata),
+    .reset_flag          (reset_flag),
+    .reset_seen          (reset_seen),
     .ctl_table_enable    (ctl_table_enable),
     .cmd_invalidate      (cmd_invalidate),
     .invalidate_done     (invalidate_done),

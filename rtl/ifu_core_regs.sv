@@ -8,6 +8,8 @@ module ifu_core_regs (
   input  logic [31:0] wdata,
   output logic        ack,
   output logic [31:0] rdata,
+  output logic        reset_flag,
+  input  logic        reset_seen,
 
   output logic        ctl_table_enable,
   output logic        cmd_invalidate,
@@ -40,7 +42,9 @@ module ifu_core_regs (
   logic [31:0] protocol_errors;
   logic [31:0] read_value;
 
-  assign access = req_sync && !ack && !invalidate_wait;
+  // a request is taken only once the apb side has seen the reset flag rise and fall, so one held across a core reset
+  // has been failed and dropped first
+  assign access = req_sync && !ack && !invalidate_wait && !reset_flag && !reset_seen;
   assign write_access = access && write;
 
   // handshake
@@ -49,8 +53,15 @@ module ifu_core_regs (
       ack <= 1'b0;
       invalidate_wait <= 1'b0;
       cmd_invalidate <= 1'b0;
+      reset_flag <= 1'b1;
     end else begin
       cmd_invalidate <= 1'b0;
+
+      // the flag stays up until the apb side has seen it, so a reset of a single clk edge still fails the access in
+      // flight
+      if (reset_flag && reset_seen) begin
+        reset_flag <= 1'b0;
+      end
       if (ack && !req_sync) begin
         ack <= 1'b0;
       end
@@ -62,6 +73,7 @@ module ifu_core_regs (
         invalidate_wait <= 1'b0;
         ack <= 1'b1;
       end
+
       // the invalidate write is answered only when its sweep ends
       if (access) begin
         if (write && index == IndexCmd && wdata[0]) begin

@@ -93,11 +93,6 @@ to = ["u_apb_reset.sync_stage1", "u_apb_reset.sync_stage2"]
 reason = "the apb reset is asserted asynchronously and released through its own two-flop synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset.sync_stage2"]
-reason = "the synchronised core reset reaches the apb side only through the core-in-reset flag's synchronizer"
-
-[[crossing]]
 scheme = "other"
 from = ["trst_n"]
 to = ["u_tap.ir", "u_tap.jtag_tdo", "u_tap.jtag_tdo_en", "u_tap.mbist_start", "u_tap.state"]
@@ -106,8 +101,8 @@ reason = "IEEE 1149.1 clears the controller, instruction register and MBIST cont
 # handshakes and status
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.req", "u_apb.u_core_regs.ack", "u_mbist.mbist_done", "u_mbist.mbist_running", "u_tap.mbist_start"]
-reason = "apb request and acknowledge, MBIST start level and MBIST done and running, each through a two-flop synchronizer"
+from = ["u_apb.req", "u_apb.u_core_regs.ack", "u_apb.u_core_regs.reset_flag", "u_apb.u_reset_flag_sync.sync_stage2", "u_mbist.mbist_done", "u_mbist.mbist_running", "u_tap.mbist_start"]
+reason = "apb request and acknowledge, the core reset flag, held until the apb side has seen it, and its acknowledge, MBIST start level and MBIST done and running, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -1569,6 +1569,63 @@ module ifu_tb;
     end
   endtask
 
+  // core reset against a held core-register access
+  task automatic check_core_reset_handshake();
+    bit [31:0] data;
+    bit slverr;
+    int waits;
+    int lengths [6];
+    lengths = '{1, 2, 4, 8, 13, 21};
+
+    // a write of 0 to CTRL met by a core reset, after which CTRL holds its reset value
+    for (int delay = 0; delay <= 21; delay += 3) begin
+      foreach (lengths[position]) begin
+        fork
+          u_apb.access(1'b1, REG_CTRL, 32'h0, data, slverr, waits);
+          begin
+            wait (apb_psel === 1'b1);
+            wait_cycles(delay);
+            core_reset(lengths[position]);
+          end
+        join
+        wait_ready(2000);
+        apb_read(REG_CTRL, data);
+        if (data != 32'h1) begin
+          fail($sformatf("CTRL reads %h after a write of 0 met %0d cycles in by a core reset of %0d cycles", data,
+                         delay, lengths[position]));
+          apb_write(REG_CTRL, 32'h1);
+        end
+      end
+    end
+
+    // an invalidate-all write in flight across a one-cycle core reset
+    for (int phase = 6; phase <= 20; phase += 2) begin
+      int closed_cycles;
+      closed_cycles = 0;
+      fork
+        u_apb.access(1'b1, REG_CMD, 32'h1, data, slverr, waits);
+        begin
+          wait (apb_psel === 1'b1);
+          repeat (phase)
+            @(posedge pclk);
+          core_reset(1);
+          wait_ready(2000);
+          repeat (400) begin
+            @(posedge clk);
+            if (redir_ready !== 1'b1)
+              closed_cycles++;
+          end
+        end
+      join
+      if (!slverr)
+        fail($sformatf("invalidate-all across a one-cycle core reset %0d cycles in completed without pslverr",
+                       phase));
+      if (closed_cycles != 0)
+        fail($sformatf("a sweep followed the reset's own, invalidate-all %0d cycles in, %0d cycles closed", phase,
+                       closed_cycles));
+    end
+  endtask
+
   task automatic test_reset();
     bit [31:0] data;
     bit slverr;
@@ -1729,6 +1786,7 @@ module ifu_tb;
 
     // register handshake across one-sided resets
     check_apb_reset_handshake();
+    check_core_reset_handshake();
     ready_percent = 100;
     wait_cycles(100);
     check_no_protocol_error();
