@@ -1882,6 +1882,123 @@ module ifu_tb;
     wait_cycles(cycles);
   endtask
 
+  // apb reset against the register handshake
+  task automatic check_apb_reset_handshake();
+    bit [31:0] data;
+    bit slverr;
+    int waits;
+
+    // an invalidate-all write abandoned mid-sweep, then a write of 0 to CTRL begun soon after the release
+    for (int trial = 0; trial < 6; trial++) begin
+      int offset;
+      int gap;
+      offset = 40 + 80 * (trial / 2);
+      gap = 3 + trial % 2;
+      fork
+        u_apb.access(1'b1, REG_CMD, 32'h1, data, slverr, waits);
+        begin
+          wait (apb_penable === 1'b1);
+          note_sweep();
+          wait_cycles(offset);
+          u_apb.abandon = 1'b1;
+          apb_reset(4);
+        end
+      join
+      u_apb.abandon = 1'b0;
+      repeat (gap - 1)
+        @(negedge pclk);
+      u_apb.access(1'b1, REG_CTRL, 32'h0, data, slverr, waits);
+      if (slverr)
+        fail($sformatf("write begun %0d cycles after an apb reset %0d cycles into a sweep answered with pslverr", gap,
+                       offset));
+      u_apb.access(1'b0, REG_CTRL, 0, data, slverr, waits);
+      if (slverr || data != 32'h0)
+        fail($sformatf("apb reset %0d cycles into a sweep, write of 0 begun %0d cycles after: CTRL %h pslverr %0d",
+                       offset, gap, data, slverr));
+      apb_write(REG_CTRL, 32'h1);
+    end
+
+    // a core-register read begun in reset or in the first cycles after the release
+    for (int delay = -1; delay < 3; delay++) begin
+      if (delay < 0) begin
+        fork
+          apb_reset(5);
+          begin
+            repeat (2)
+              @(negedge pclk);
+            u_apb.access(1'b0, REG_CTRL, 0, data, slverr, waits);
+          end
+        join
+      end else begin
+        apb_reset(5);
+        repeat (delay)
+          @(negedge pclk);
+        u_apb.access(1'b0, REG_CTRL, 0, data, slverr, waits);
+      end
+      if (slverr || data != 32'h1)
+        fail($sformatf("CTRL read begun %s: %h pslverr %0d",
+                       (delay < 0) ? "in apb reset" : $sformatf("%0d cycles after presetn rose", delay + 1), data,
+                       slverr));
+    end
+  endtask
+
+  // core reset against a held core-register access
+  task automatic check_core_reset_handshake();
+    bit [31:0] data;
+    bit slverr;
+    int waits;
+    int lengths [6];
+    lengths = '{1, 2, 4, 8, 13, 21};
+
+    // a write of 0 to CTRL met by a core reset, after which CTRL holds its reset value
+    for (int delay = 0; delay <= 21; delay += 3) begin
+      foreach (lengths[position]) begin
+        fork
+          u_apb.access(1'b1, REG_CTRL, 32'h0, data, slverr, waits);
+          begin
+            wait (apb_psel === 1'b1);
+            wait_cycles(delay);
+            core_reset(lengths[position]);
+          end
+        join
+        wait_ready(2000);
+        apb_read(REG_CTRL, data);
+        if (data != 32'h1) begin
+          fail($sformatf("CTRL reads %h after a write of 0 met %0d cycles in by a core reset of %0d cycles", data,
+                         delay, lengths[position]));
+          apb_write(REG_CTRL, 32'h1);
+        end
+      end
+    end
+
+    // an invalidate-all write in flight across a one-cycle core reset
+    for (int phase = 6; phase <= 20; phase += 2) begin
+      int closed_cycles;
+      closed_cycles = 0;
+      fork
+        u_apb.access(1'b1, REG_CMD, 32'h1, data, slverr, waits);
+        begin
+          wait (apb_psel === 1'b1);
+          repeat (phase)
+            @(posedge pclk);
+          core_reset(1);
+          wait_ready(2000);
+          repeat (400) begin
+            @(posedge clk);
+            if (redir_ready !== 1'b1)
+              closed_cycles++;
+          end
+        end
+      join
+      if (!slverr)
+        fail($sformatf("invalidate-all across a one-cycle core reset %0d cycles in completed without pslverr",
+                       phase));
+      if (closed_cycles != 0)
+        fail($sformatf("a sweep followed the reset's own, invalidate-all %0d cycles in, %0d cycles closed", phase,
+                       closed_cycles));
+    end
+  endtask
+
   task automatic test_reset();
     bit [31:0] data;
     bit slverr;
@@ -2039,6 +2156,10 @@ module ifu_tb;
     wait_cycles(50);
     if (cycle - last_transfer_cycle > 20)
       fail("fetch stopped across a TAP reset");
+
+    // register handshake across one-sided resets
+    check_apb_reset_handshake();
+    check_core_reset_handshake();
     ready_percent = 100;
     wait_cycles(100);
     check_no_protocol_error();
