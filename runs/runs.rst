@@ -111,6 +111,8 @@ E11    d971b07  ECO split passes, first      global route    n/a     n/a      n/
                 slew round on R17's route
 R18    8bbd0d1  make signoff, clean clone,   GDS             +7.1    0        +4.0   0         0        8,773
                 OPEN electrical (2 pins)
+V1     a86afcc  bench on the RTL defects     bench           n/a     n/a      n/a    n/a       n/a      n/a
+                and the burst latency
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -173,6 +175,7 @@ Records:
 - R17, E9 and E10: ``r17_full_run.rst`` (R17: sign-off slack on the final database, hold at FF; E9 and E10: slack
   and hold from the ECO's result session on its extracted route, hold at FF)
 - R18: ``r18_full_run.rst`` (sign-off slack on the final database, hold at FF; route stage of 9c69f18)
+- V1: ``v1_rtl_defects.rst`` (each new test before and after its RTL change; the redirect latency sweep)
 - E11: ``e11_eco_split.rst`` (slew at SS on the global-route estimate of the ECO's first slew round; no timing)
 - T10: ``t10_route_slew.rst`` (slack, hold and overflow on the global route after the second round)
 - T8: ``t8_port_registers.rst`` (the tree stage's port-register moves on a copy of R14's stitched database;
