@@ -104,8 +104,11 @@ Result
 
 On a86afcc, ``signoff run signoff/ifu.toml --only lock,design,bench``: 17 of 17 items, every run BENCH PASS;
 figures ``bench_groups_per_kcycle`` 1000 and ``bench_redirect_latency_cycles`` 18 (6 before, from redirects with no
-fill). Coverage and mutants on ccdf08d, the same RTL without the handshake change, passed (mutants with 3
-survivors, all listed in ``m1_mutants.rst``). The ``age[1]`` survivor listed there no longer survives, since the
-overdue flag is now a register set at age 14.
+fill). The landing checks (``make ci``) on a clean clone of a86afcc passed 7 of 7: coverage 97.6% of lines (787 of
+806) and 94.4% of branches (423 of 448); mutants 29 of 30 over all modules (1 proved equivalent, 2 set aside) and
+19 of 20 in control logic. The two survivors, ``u_mbist.op_data`` inverted and the APB request set with
+``!req && !ack_sync`` stuck at 1, are listed in ``m1_mutants.rst``. The merger's ``count[0]`` mutant listed there
+was proved equivalent in this run, and the ``age[1]`` mutant was not drawn, since the update port's age logic
+changed (the overdue flag is now a register set at age 14).
 
 Not run here: gate simulation, crossings and equivalence, which need the layout (run R19).
