@@ -101,7 +101,7 @@ reason = "IEEE 1149.1 clears the controller, instruction register and MBIST cont
 # handshakes and status
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.req", "u_apb.u_core_regs.ack", "u_apb.u_core_regs.reset_flag", "u_apb.u_reset_flag_sync.sync_stage2", "u_mbist.mbist_done", "u_mbist.mbist_running", "u_tap.mbist_start"]
+from = ["u_apb.req", "u_apb.u_core_regs.ack", "u_apb.u_core_regs.reset_flag", "u_apb.u_reset_flag_sync.q", "u_mbist.mbist_done", "u_mbist.mbist_running", "u_tap.mbist_start"]
 reason = "apb request and acknowledge, the core reset flag, held until the apb side has seen it, and its acknowledge, MBIST start level and MBIST done and running, each through a two-flop synchronizer"
 
 [[crossing]]
