@@ -16,7 +16,7 @@ fill unit in the west and the merger, fetch queue and decode ports in the east.
 The block is **not signed off**. RTL was frozen at commit 454a89b: the outline derived from its synthesized
 area (46,240 cells, 6,747 um2 of cells and 14,085 um2 of macros at 53%) is a die of 351.648 x 117.180 um, 41,206 um2,
 with a core of 39,199 um2 at 53.1%. After freeze an RTL change needs a reason from a report, a review or a failing
-test. Two changes have been made since:
+test. These changes have been made since:
 
 - commit af2e433 resets the predictor's `pair` register, because synthesis folded its hold into the fallback
   increment as (~p & p), which left `refill_req_valid` and `refill_req_id` unknown in the four-state simulation of
@@ -25,6 +25,12 @@ test. Two changes have been made since:
   bank group's channel, because R9's route carried the far groups' read data west to the centre and the output back
   east (1,115 nets across the centre midline below y 30 um, global route overflow 966; review row R9-1). The bench
   passes 17 of 17 on it.
+- commit a86afcc mends five defects, each shown by a bench test that failed before the change (record
+  `runs/v1_rtl_defects.rst`): a core reset sets a flag that stays up until the APB side has seen it, and no core
+  register takes a request while the flag or its return is up; the synchronizers into `pclk` have no reset, and a
+  waiting invalidate-all is dropped with its request; the fill unit judges a credit pulse against the credits held
+  at the port in its own cycle; an overdue target-table update takes its edge over a redirect or a miss; and the
+  MBIST fail bits are cleared only when the next run takes the macros, not by a core reset.
 
 The outline stays as frozen.
 
