@@ -113,6 +113,10 @@ R18    8bbd0d1  make signoff, clean clone,   GDS             +7.1    0        +4
                 OPEN electrical (2 pins)
 V1     a86afcc  bench on the RTL defects     bench           n/a     n/a      n/a    n/a       n/a      n/a
                 and the burst latency
+R19    a86afcc  make signoff, mended RTL,    GDS             +23.3   0        -9.3   0         2        8,719
+                FAIL routing, hold, goal
+E12    a86afcc  route of one marker net on   detailed route  n/a     n/a      n/a    n/a       n/a      n/a
+                R19's ECO database
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -176,6 +180,8 @@ Records:
   and hold from the ECO's result session on its extracted route, hold at FF)
 - R18: ``r18_full_run.rst`` (sign-off slack on the final database, hold at FF; route stage of 9c69f18)
 - V1: ``v1_rtl_defects.rst`` (each new test before and after its RTL change; the redirect latency sweep)
+- R19 and E12: ``r19_full_run.rst`` (R19: sign-off slack on the final database, hold is the worst, in shift at FF;
+  DRC is the router's markers in the final database; E12: stopped on DRT-1231)
 - E11: ``e11_eco_split.rst`` (slew at SS on the global-route estimate of the ECO's first slew round; no timing)
 - T10: ``t10_route_slew.rst`` (slack, hold and overflow on the global route after the second round)
 - T8: ``t8_port_registers.rst`` (the tree stage's port-register moves on a copy of R14's stitched database;

@@ -7,7 +7,7 @@ predictions predicts each pair from the one two before. The unit holds 14 SRAM m
 credit-based refill channel, a fetch queue of 16 entries, an APB3 register block, an IEEE 1149.1 TAP and a March
 C- MBIST engine, and is implemented flat in ASAP7 as the level `ifu`.
 
-![routed layout of run R17: macros grey, cells by threshold-voltage flavour](runs/r17_route.png)
+![routed layout of run R19: macros grey, cells by threshold-voltage flavour](runs/r19_route.png)
 
 The strip holds four bank groups of two data macros each, with the tag and target-table macros in the centre column
 and the read slices of each group in its channel. The cell band runs along the south edge under the macros, with the
@@ -34,76 +34,70 @@ test. These changes have been made since:
 
 The outline stays as frozen.
 
-The latest full run is R18 (record `runs/r18_full_run.rst`): `make signoff` from a clean clone beside the locked
-limits with an empty build folder, in one pass, route stage of 9c69f18 and ECO of 8bbd0d1 (the ECO files were
-brought to 8bbd0d1 before that stage began; no other file differs). Sign-off ended "SIGNOFF OPEN ifu (not signed
-off): 27 passed; open: electrical": 2 pins miss the 320 ps slew limit at SS (343.8 and 338.2 ps), and every other
-check passed, setup among them (+7.1 ps in func at SS). Every own check passed on its final database. R18's final
-database is now the best one. The table below still gives R17's figures (commit 87d57ae); R18's main figures are in
-this paragraph and its record. Every power, drop and timing figure rests on the typical-only SRAM views and is an
-estimate.
-
-R18's figures: setup at SS +7.1 ps in func, +12.4 ps in capture, +46.3 ps in mbist, +430.2 ps in shift; hold +4.0 ps
-at FF, +12.2 ps at TT, +22.3 ps at SS in every mode; 2 slew pins at SS and TT, 1 at FF, in every mode, none over
-the capacitance limit; routing 953,645 um and 799,781 vias, routing, drc and lvs pass; clock-pin slew 44.8 ps, `clk`
-port skew 61.8 ps (limit 62.5 ps); IR drop 2.02% at 67.08 mW; 53,909 cells, SLVT 6.8%, 58.76% placed, 4,717 hold
-buffers at 3.92% of cell area.
+The latest full run is R19 (record `runs/r19_full_run.rst`), the first layout of the RTL mended at a86afcc:
+`make signoff` from a clean clone beside the locked limits with an empty build folder, in one pass, flow of a86afcc
+(the clone was brought to cc3aa16 during the route stage, which changes only the crossing list and the records).
+Sign-off ended "SIGNOFF FAIL ifu (not signed off): 24 passed; failed: routing, slack, electrical; open: goals".
+`electrical` failed only on its stale pending row, since no pin is over the slew or capacitance limit; with the
+pending list as it now stands, the same results read OPEN on three items: two router markers, one hold miss of
+9.3 ps in shift at FF, and the redirect latency during a fill write burst. R19's final database is the best one of
+the current RTL. The figures below are R19's (flow of a86afcc) unless a row names another run. Every power, drop and
+timing figure rests on the typical-only SRAM views and is an estimate.
 
 ## Targets and results
 
 | target (specification) | measured | run, commit |
 | --- | --- | --- |
-| one group per cycle on the sustained workload (1000 per 1000 cycles) | 1000 | R17 sign-off, bench `+test=workload` |
-| redirect to first group within 8 cycles | 18 edges, from a redirect accepted during two fill write bursts that run back to back (12 with one burst, 6 with no fill); not met, listed in `signoff/pending` | bench `+test=workload` |
-| 800 MHz, setup at SS 0.63 V 100 C, 40 ps uncertainty, 5% OCV | -12.8 ps in func (1 of 24,377 endpoints, `u_front.u_bank_group_3.u_ram_lo.bypass[41]`), +6.0 ps in capture, +3.7 ps in mbist, +419.0 ps in shift; estimate; not met (R16: +6.5 ps in func, met) | R17, 87d57ae |
-| hold at SS and FF, 10 ps uncertainty | +4.6 ps at FF, +12.1 ps at TT and +20.8 ps at SS in every mode; estimate; met | R17, 87d57ae |
-| port budgets (redirect, update 600 ps; decode 500 ps; refill 550/450 ps; APB 4 ns; JTAG 8 ns) | in every mode's SDC from the mean clock arrival; sdc, constrained and exceptions pass; the 947 `clk` port registers within 35.7 ps of the mean at SS (limit 62.5 ps) | R17, 87d57ae |
-| four modes: func, shift, capture, mbist | one SDC each; all four timed by sign-off on the routed, extracted layout | R17, 87d57ae |
-| about 50,000 cells | 44,179 at synthesis of the running buses, 53,875 in the final database; 46,240 at the frozen RTL | R17, 87d57ae; 454a89b |
-| 3:1 outline at 53% starting utilization, fixed at RTL freeze | die 351.648 x 117.180 um (41,206 um2, 3.001:1), core 39,199 um2 at 53.1%; 58.77% placed, 52.70% at the start | R17, frozen at 454a89b |
-| signal routing on M1 to M7, power from bumps on a 50 um pitch | M2 to M7 signals, 955,850 um, 804,206 vias; three global routes without overflow; detailed route and ECO routes without a marker; routing, drc and lvs pass | R17, 87d57ae |
-| SLVT at most 28% of cells | 6.9% of 53,875 cells | R17, own check |
-| hold buffers under 10% of cell area | 4,711 buffers, 343.5 of 8,777.0 um2 of cells, 3.91% | R17, own check |
-| 16 chains within 10 flip-flops, lockups at clock changes | 16 chains of 710 or 711 scan flip-flops, 2 lockup latches at the clk and pclk crossings, in clock-leaf order; scan shift passes on every chain of the final netlist (903 shifts) | R17, own checks |
-| no control output unknown after reset, four-state, on the final netlist | passes on the final netlist (956 cycles) | R17, own check |
-| March C- on 14 macros, per-macro fail bit through the TAP, on the final netlist | passes in sign-off's gate simulation (24 of 24); the own check on the final netlist passes clean, and a stuck bit in one macro of each type sets exactly that macro's fail bit (bits 7, 8 and 13) | R17 |
-| static IR drop within 2.4% at the workload power (3% at 1.25 times) | 1.98% VSS and 1.84% VDD (13.9 mV) at 67.08 mW, with the bump centres as sources; estimate; met | R17, 87d57ae |
-| clock tree | clock-pin slew 41.4 ps at TT (limit 60 ps), 0 of 11,445 pins over; port-register skew passes; `clk` latency 323.7 to 478.5 ps at SS (placement estimate); met | R17, 87d57ae |
-| every crossing and asynchronous input with a listed scheme; no unlisted latch | crossings and structure pass on the final netlist | R17 |
-| netlist equal to the synthesized one and to the RTL | equiv and rtl pass on the final netlist | R17 |
-| bench, coverage, mutants | bench 17 of 17 items; coverage (97.6% lines, 94.3% branches) and mutants (93.3%) pass, with the survivors listed in `runs/m1_mutants.rst` | R17 sign-off |
-| slew, capacitance and port buffers | 29 pins over the 320 ps slew limit at SS, TT and FF on 7 nets, worst 855.1 ps at `wire17082/A`; no pin over the capacitance limit (worst 14.6 of 23.0 fF); every port buffered; not met (R16: 120 pins) | R17, 87d57ae |
-| DRC and LVS clean | DRC passes (no class beyond a stock block's) and LVS passes | R17, 87d57ae |
+| one group per cycle on the sustained workload (1000 per 1000 cycles) | 1000 | R19 sign-off, bench `+test=workload` |
+| redirect to first group within 8 cycles | 18 edges, from a redirect accepted during two fill write bursts that run back to back (12 with one burst, 6 with no fill); not met, listed in `signoff/pending` | R19 sign-off, bench `+test=workload` |
+| 800 MHz, setup at SS 0.63 V 100 C, 40 ps uncertainty, 5% OCV | +23.3 ps in func, +23.3 ps in capture, +88.5 ps in mbist, +203.6 ps in shift; estimate; met | R19, a86afcc |
+| hold at SS and FF, 10 ps uncertainty | +1.3 ps at FF, +13.2 ps at TT and +16.3 ps at SS in func, capture and mbist; in shift -9.3 ps at FF (1 of 35,752 endpoints, `scan_en` to `u_back.u_fetch_queue.gen_entry[15].stored[324]`/SE), +4.7 ps at TT, +16.3 ps at SS; estimate; not met in shift | R19, a86afcc |
+| port budgets (redirect, update 600 ps; decode 500 ps; refill 550/450 ps; APB 4 ns; JTAG 8 ns) | in every mode's SDC from the mean clock arrival; sdc, constrained and exceptions pass; the 948 `clk` port registers within 30.9 ps of the mean at SS (limit 62.5 ps) | R19, a86afcc |
+| four modes: func, shift, capture, mbist | one SDC each; all four timed by sign-off on the routed, extracted layout | R19, a86afcc |
+| about 50,000 cells | 44,083 at synthesis, 53,975 in the final database; 46,240 at the frozen RTL | R19, a86afcc; 454a89b |
+| 3:1 outline at 53% starting utilization, fixed at RTL freeze | die 351.648 x 117.180 um (41,206 um2, 3.001:1), core 39,199 um2 at 53.1%; 58.62% placed | R19, frozen at 454a89b |
+| signal routing on M1 to M7, power from bumps on a 50 um pitch | M2 to M7 signals, 947,299 um, 791,467 vias; three global routes without overflow; detailed route without a marker; the ECO's route left 2 M2 spacing markers of `net7310` against a macro obstruction, which sign-off's routing check counts; not met | R19, a86afcc |
+| SLVT at most 28% of cells | 6.5% of 53,975 cells | R19, own check |
+| hold buffers under 10% of cell area | 4,918 buffers, 358.7 of 8,719.4 um2 of cells, 4.11% | R19, own check |
+| 16 chains within 10 flip-flops, lockups at clock changes | 16 chains of 710 or 711 scan flip-flops, 2 lockup latches at the clk and pclk crossings, in clock-leaf order; scan shift passes on every chain of the final netlist (903 shifts) | R19, own checks |
+| no control output unknown after reset, four-state, on the final netlist | passes on the final netlist (956 cycles) | R19, own check |
+| March C- on 14 macros, per-macro fail bit through the TAP, on the final netlist | passes in sign-off's gate simulation (24 of 24); the own check on the final netlist passes clean, and a stuck bit in one macro of each type sets exactly that macro's fail bit (bits 7, 8 and 13) | R19 |
+| static IR drop within 2.4% at the workload power (3% at 1.25 times) | 1.99% (13.95 mV) at 66.90 mW, with the bump centres as sources; estimate; met | R19, a86afcc |
+| clock tree | clock-pin slew 41.7 ps at TT (limit 60 ps), 0 of 11,449 pins over; port-register skew passes in every mode; `clk` mean arrival 423.4 ps at SS; met | R19, a86afcc |
+| every crossing and asynchronous input with a listed scheme; no unlisted latch | crossings (1,334) and structure pass on the final netlist | R19 |
+| netlist equal to the synthesized one and to the RTL | equiv and rtl pass on the final netlist | R19 |
+| bench, coverage, mutants | bench 17 of 17 items; coverage (97.6% lines, 94.4% branches) and mutants (29 of 30, 19 of 20 in control logic) pass, with the survivors listed in `runs/m1_mutants.rst` | R19 sign-off |
+| slew, capacitance and port buffers | no pin over the 320 ps slew limit in any mode or corner (worst 298.2 ps at SS), none over the capacitance limit; every port buffered; met | R19, a86afcc |
+| DRC and LVS clean | DRC passes (no class beyond a stock block's) and LVS passes | R19, a86afcc |
 
 ## What is closed and what is open
 
-Closed: routing, DRC, LVS, setup and hold in every mode and corner, clocks, IR drop and power of R18, and every
-own check on its final database; the specification and review table (`doc/`), protocol
-models of the refill channel and the fill pipeline (`model/`), the RTL (`rtl/`), the self-checking testbench with
-its reference model (`tb/`), the constraints for all four modes (`constraints/`), the flow (`flow/`), the hand-off
-views with a read-back each (`make views`; R16's and R17's views all read back), MBIST through the TAP on the final
-netlist (own check of R17), and a smallest reproduction of the timer's wrong worst slack after cell swaps (record
-`runs/e3_eco_guard.rst`; the ECO decides only from the path search and a new session).
+Closed: setup in every mode and corner, hold in func, capture and mbist, slew and capacitance, clocks, IR drop,
+power, DRC and LVS of R19, and every own check on its final database; the specification and review table (`doc/`), protocol models of the refill channel and
+the fill pipeline (`model/`), the RTL (`rtl/`), the self-checking testbench with its reference model (`tb/`), the
+constraints for all four modes (`constraints/`), the flow (`flow/`), the hand-off views with a read-back each
+(written and read back inside R19's `make signoff`), and a smallest reproduction of the timer's wrong worst slack
+after cell swaps (record `runs/e3_eco_guard.rst`; the ECO decides only from the path search and a new session).
 
-Open:
+Open, each with a row in `signoff/pending`:
 
-- Electrical: 2 pins over the 320 ps slew limit in R18 (`u_front.u_crossbar.u_stage_2/wire17291/A` 343.8 ps and
-  `wire17186/A` 338.2 ps at SS), none over the capacitance limit (R17: 29 pins; R16: 120). R18's placement gave
-  each tie load a cell of its own, and its ECO split the two nets that its first slew round left detoured on their
-  global routes (trial E11 on R17's route: five such nets); the two pins left were over by 18 to 24 ps after the
-  first ECO route, and the later rounds' repair stopped on guides that miss a pin (RSZ-0074) after a few changes
-  that did not take these pins under the limit. Earlier attempts: R17 (29 pins), trials E9 and E10, R16 (120), R15
-  and E6 (routes that did not converge), E7 (88).
-- Setup in func at SS, which R17 missed by 12.8 ps, is met in R18 (+7.1 ps).
-- The release: `signoff run signoff/ifu.toml --release` on R16's final database (record `runs/l1_release_run.rst`)
-  ended "SIGNOFF FAIL ifu (not signed off): 28 passed; failed: electrical", on R16's 120 pins. The block is not
-  signed off, so no commit is tagged `v1.0`; the hand-off is R16's final database and views with that verdict.
+- Routing: 2 M2 spacing markers of `net7310` against the obstruction of `u_front.u_bank_group_0.u_ram_lo.u_macro`,
+  left by the ECO's first route after its 64 iterations. No later ECO route ran, since the next slew round found no
+  pin over the limit. A route of that net alone (trial E12) stopped on a pin without access point.
+- Hold in shift at FF: -9.3 ps on one `scan_en` endpoint behind a fetch-queue clock gate. The ECO's own session read
+  +5.4 ps there.
+- Redirect latency: 18 edges against the eight-cycle limit when a redirect meets fill write bursts (specification,
+  Pipeline).
+
+The release: `signoff run signoff/ifu.toml --release` has not been run on R19. The last release run was on R16's
+final database (record `runs/l1_release_run.rst`), of the RTL before a86afcc. The block is not signed off, so no
+commit is tagged `v1.0`; the hand-off is R19's final database and views, with the verdict above.
 
 Review row RV2-3 (the logic between the macros, observed through the wrapper bypass registers) stays open: its
 stuck-at coverage is not measured. No installed tool measures it; the served package fault-dft reached 82.8% on one
 data-macro wrapper alone (run B1) but cannot take the whole netlist in a run's time.
 
-Every known miss but R17's setup miss is in `signoff/pending`; the mutation survivors and other known weaknesses are in
+Every known miss is in `signoff/pending`; the mutation survivors and other known weaknesses are in
 `runs/m1_mutants.rst`. Every run and its record is listed in `runs/runs.rst`; `runs/flow_notes.rst` gives the run
 history behind the flow's settings.
 
