@@ -59,7 +59,12 @@ Sign-off
 
 ``electrical`` failed only because its pending row had nothing left to cover: no pin is over the slew limit in any
 mode or corner (worst 298.2 ps at ``_49199_/A`` at SS) and none over the capacitance limit. The row has been
-removed, and rows for the two markers and the hold miss added; sign-off has not been run again with them. DRC on the GDS passes,
+removed, and rows for the two markers and the hold miss added. ``signoff run --only electrical,slack,routing`` on
+the same final database with the new list then read::
+
+    PASS  electrical   25 of 25 items passed, 488 s
+    OPEN  slack        83 of 84 items passed, 489 s
+    OPEN  routing      5 of 6 items passed, 873 s DRC on the GDS passes,
 since the fakeram macros are empty cells there.
 
 The hold miss: ``scan_en``'s input delay follows the mean clock arrival (0.241 ns), and the capturing flop sits on a

@@ -40,7 +40,8 @@ The latest full run is R19 (record `runs/r19_full_run.rst`), the first layout of
 Sign-off ended "SIGNOFF FAIL ifu (not signed off): 24 passed; failed: routing, slack, electrical; open: goals".
 `electrical` failed only on its stale pending row, since no pin is over the slew or capacitance limit, and that row
 is now removed. The pending list now has a row for each of the three misses (two router markers, one hold miss of
-9.3 ps in shift at FF, and the redirect latency during a fill write burst); sign-off has not been run again with it. R19's final database is the best one of
+9.3 ps in shift at FF, and the redirect latency during a fill write burst). A run of sign-off's electrical, slack and
+routing checks alone on R19's final database with this list read electrical PASS and slack and routing OPEN. R19's final database is the best one of
 the current RTL. The figures below are R19's (flow of a86afcc) unless a row names another run. Every power, drop and
 timing figure rests on the typical-only SRAM views and is an estimate.
 
