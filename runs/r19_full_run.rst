@@ -64,8 +64,9 @@ the same final database with the new list then read::
 
     PASS  electrical   25 of 25 items passed, 488 s
     OPEN  slack        83 of 84 items passed, 489 s
-    OPEN  routing      5 of 6 items passed, 873 s DRC on the GDS passes,
-since the fakeram macros are empty cells there.
+    OPEN  routing      5 of 6 items passed, 873 s
+
+DRC on the GDS passes, since the fakeram macros are empty cells there.
 
 The hold miss: ``scan_en``'s input delay follows the mean clock arrival (0.241 ns), and the capturing flop sits on a
 leaf behind its fetch-queue entry's clock gate at 0.310 ns, with two buffers on the data side (``input10346``,
