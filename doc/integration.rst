@@ -122,7 +122,7 @@ Clocks
 
 ``pclk`` and ``tck`` are asynchronous to ``clk`` and to each other. Inside the unit ``clk`` meets ``pclk`` only in
 the APB request and acknowledge handshake and the handshake of the core reset flag, and meets ``tck`` only in the
-MBIST start level and the MBIST status. Each of these crosses through a two-flop synchronizer or is held stable
+MBIST start level and the MBIST status, whose ``done`` also returns to ``clk``. Each of these crosses through a two-flop synchronizer or is held stable
 behind one, so the constraints bound the crossings at 1.25 ns with no hold check and the chip may give the three
 clocks any phase. The frequencies above are the highest that the constraints time. ``pclk`` and ``tck`` may run at
 any lower frequency, in any phase, and ``clk`` runs at 800 MHz except in scan shift.

@@ -830,9 +830,13 @@ Data registers
 
 ``done`` and ``running`` come from ``clk`` through a two-flop synchronizer on ``tck``, so Capture-DR sees them two
 rising ``tck`` edges late. The fail bits are not synchronized. They are loaded at the ``clk`` edge that sets ``done``
-and held still until the next run takes the macros, which is at least a sweep after ``done`` falls. A core reset
-leaves them as they are, because the synchronized ``done`` can still be 1 for two rising ``tck`` edges after the
-reset clears ``done``. They are captured only while the synchronized ``done`` is 1.
+and change at no other edge: neither a core reset nor the start of the next run clears them. The synchronized
+``done`` returns to ``clk`` through a second two-flop synchronizer, and the engine sets ``done`` and loads the fail
+bits only while that copy reads 0. The bits therefore change at least one ``tck`` period, less two ``clk`` cycles,
+before any capture that reads ``done`` as 1, and such a capture reads the fail bits of the last run that ended, at
+any ``tck`` frequency and with ``tck`` stopped. The copy reads 1 at the end of a run only after a core reset that
+cleared ``done`` less than two rising ``tck`` edges and two ``clk`` edges before, and the run's end then waits for
+it. The fail bits are captured only while the synchronized ``done`` is 1.
 
 MBIST
 =====
@@ -869,9 +873,10 @@ finish with the others.
      - read 0
 
 A comparator beside each macro compares the whole read word with the expected value in the cycle after the read,
-and sets its sticky fail bit on any difference. The fail bits are cleared when the engine takes the macros. The march
-takes 2,560 cycles, and ``done`` rises 2,563 ``clk`` cycles after the engine takes the macros, once the last read
-has been compared. In test mode the macros stay with the functional path, so MBIST does not run during scan.
+and sets its sticky fail bit on any difference. The sticky bits are cleared when the engine takes the macros, and
+``MBIST_STATUS`` shows the copy loaded as ``done`` rises. The march takes 2,560 cycles, and ``done`` rises 2,563
+``clk`` cycles after the engine takes the macros, once the last read has been compared, or later if the TAP still
+shows an earlier ``done``, as above. In test mode the macros stay with the functional path, so MBIST does not run during scan.
 
 .. list-table::
    :header-rows: 1
@@ -950,7 +955,7 @@ and needs ``test_mode`` and ``scan_en`` at 0 and the core out of reset.
 #. Shift 4'b1000 (MBIST_CTRL) into the instruction register, then shift 1 into the data register. The start level
    rises at Update-DR and reaches ``clk`` through a two-flop synchronizer.
 #. The unit stops fetch and waits for a sweep in progress to end and for every outstanding refill to return both
-   beats. The engine then takes the macros, clears the fail bits and runs, with ``running`` at 1.
+   beats. The engine then takes the macros, clears the sticky bits and runs, with ``running`` at 1.
 #. Shift 4'b1001 (MBIST_STATUS) into the instruction register and read the 16-bit data register, repeating until
    bit 0 (``done``) is 1. ``running`` is then 0 and bits [15:2] hold the fail bits. A clear bit means that its
    macro passed.

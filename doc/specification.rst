@@ -363,7 +363,10 @@ Core reset alone
    answers ``ID`` and completes every core-register access with an error. The TAP keeps running and ``MBIST_CTRL``
    keeps its value, but a running MBIST ends. A Capture-DR of ``MBIST_STATUS`` at the first or second rising
    ``tck`` edge after ``rst_n`` falls can still read the status from before the reset, with its fail bits, because
-   ``done`` and ``running`` pass a two-flop synchronizer. From the third edge on it reads zero. After release,
+   ``done`` and ``running`` pass a two-flop synchronizer. From the third edge on it reads zero, or ``running``
+   once a new run has begun, until a new run ends. The fail bits change only at the edge that sets ``done``, and
+   the engine sets ``done`` only once the synchronized ``done``, brought back to ``clk``, reads 0, so at any
+   ``tck`` frequency a capture that reads ``done`` shows the fail bits of the last run that ended. After release,
    ``refill_rst_n`` rises, the sweep runs and the unit then waits for a redirect. If the start level is still 1, a
    new MBIST run begins after the sweep.
 

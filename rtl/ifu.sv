@@ -143,6 +143,7 @@ module ifu #(
   logic [13:0] mbist_fail_hold;
   logic        mbist_done_sync;
   logic        mbist_running_sync;
+  logic        mbist_done_seen;
 
   ifu_front u_front (
     .clk                 (clk),
@@ -271,6 +272,7 @@ module ifu #(
     .mbist_ce_short    (mbist_ce_short),
     .mbist_check_short (mbist_check_short),
     .mbist_fail        (mbist_fail),
+    .mbist_done_seen   (mbist_done_seen),
     .mbist_done        (mbist_done),
     .mbist_running     (mbist_running),
     .mbist_fail_hold   (mbist_fail_hold)
@@ -284,7 +286,8 @@ module ifu #(
     .q     (mbist_start_sync)
   );
 
-  // the fail bits need no synchronizer, because they change only while the synchronized done is 0
+  // the fail bits need no synchronizer, because they change only while the synchronized done is 0 (u_mbist waits
+  // for its return to clk before it ends a run)
   // this synchronizer has no reset, so that trst_n stays a purely asynchronous reset
   ifu_sync #(
     .WIDTH (2)
@@ -293,6 +296,14 @@ module ifu #(
     .rst_n (1'b1),
     .d     ({mbist_running, mbist_done}),
     .q     ({mbist_running_sync, mbist_done_sync})
+  );
+
+  // the tap's synchronized done, back in clk; no reset, since after a core reset the tap can still show the old done
+  ifu_sync u_mbist_done_seen_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (mbist_done_sync),
+    .q     (mbist_done_seen)
   );
 
   ifu_tap u_tap (

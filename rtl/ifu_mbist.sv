@@ -19,6 +19,7 @@ module ifu_mbist (
   output logic        mbist_check_short,
 
   input  logic [13:0] mbist_fail,
+  input  logic        mbist_done_seen,
   output logic        mbist_done,
   output logic        mbist_running,
   output logic [13:0] mbist_fail_hold
@@ -81,7 +82,10 @@ module ifu_mbist (
   assign next_element = element + 3'd1;
 
   assign take_macros = state == StateRequest && mbist_start_sync && mbist_grant;
-  assign run_complete = state == StateDrain && mbist_start_sync && drain_count == 2'd2;
+  // a run ends only once the tap's synchronized done, brought back to clk, reads 0, so the fail bits never change
+  // while the tap can still capture an earlier done. It can read 1 only after a core reset cleared done less than two
+  // rising tck edges and two clk edges before
+  assign run_complete = state == StateDrain && mbist_start_sync && drain_count == 2'd2 && !mbist_done_seen;
 
   // sequencer
   always_ff @(posedge clk) begin
@@ -140,12 +144,14 @@ module ifu_mbist (
 
         // the last read is compared one cycle after it is issued and lands in the sticky bit one cycle later
         StateDrain: begin
-          drain_count <= drain_count + 2'd1;
+          if (drain_count != 2'd2) begin
+            drain_count <= drain_count + 2'd1;
+          end
           if (!mbist_start_sync) begin
             state <= StateIdle;
             owns_macros <= 1'b0;
             running <= 1'b0;
-          end else if (drain_count == 2'd2) begin
+          end else if (run_complete) begin
             state <= StateDone;
             done <= 1'b1;
             running <= 1'b0;
@@ -171,12 +177,11 @@ module ifu_mbist (
   end
 
   // fail bits
-  // a core reset leaves the fail bits as they are, because the tap can still capture the old done for two tck
-  // edges after the reset clears it. a new run clears them as it takes the macros, which is a sweep after done fell.
+  // loaded at the edge that sets done and changed at no other edge: neither a core reset nor the next run's start
+  // clears them, since the tap can still capture the old done for two rising tck edges after it falls. The tap
+  // captures them only while its synchronized done is 1
   always_ff @(posedge clk) begin
-    if (rst_n && take_macros) begin
-      fail_hold <= '0;
-    end else if (rst_n && run_complete) begin
+    if (rst_n && run_complete) begin
       fail_hold <= mbist_fail;
     end
   end

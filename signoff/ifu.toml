@@ -101,8 +101,8 @@ reason = "IEEE 1149.1 clears the controller, instruction register and MBIST cont
 # handshakes and status
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.req", "u_apb.u_core_regs.ack", "u_apb.u_core_regs.reset_flag", "u_apb.u_reset_flag_sync.q", "u_mbist.mbist_done", "u_mbist.mbist_running", "u_tap.mbist_start"]
-reason = "apb request and acknowledge, the core reset flag, held until the apb side has seen it, and its acknowledge, MBIST start level and MBIST done and running, each through a two-flop synchronizer"
+from = ["u_apb.req", "u_apb.u_core_regs.ack", "u_apb.u_core_regs.reset_flag", "u_apb.u_reset_flag_sync.q", "u_mbist.mbist_done", "u_mbist.mbist_running", "u_mbist_status_sync.q", "u_tap.mbist_start"]
+reason = "apb request and acknowledge, the core reset flag, held until the apb side has seen it, and its acknowledge, MBIST start level, MBIST done and running, and the synchronized done back into clk, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -119,4 +119,4 @@ reason = "read data is held while the acknowledge is up and is taken only after 
 scheme = "qualified"
 from = ["u_mbist.mbist_fail_hold"]
 to = ["u_tap.dr_shift"]
-reason = "the fail bits are loaded at the edge that sets done and cleared only as the next run takes the macros, at least a 256-cycle sweep after done falls, and a core reset leaves them, so they are still whenever the synchronised done is 1, the only time they are captured"
+reason = "the fail bits change only at the edge that sets done, and the engine sets done only while the synchronised done, brought back to clk, reads 0, so at any tck frequency they have been still for at least a tck period less two clk cycles at each capture that reads the synchronised done as 1, the only time they are captured"

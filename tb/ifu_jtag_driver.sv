@@ -14,7 +14,8 @@ module ifu_jtag_driver (
     SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
   } tap_state_t;
 
-  localparam real HALF_PERIOD = 10.0;
+  // 50 MHz unless a test sets another period
+  real half_period = 10.0;
 
   tap_state_t state = RESET;
   int errors = 0;
@@ -51,7 +52,7 @@ module ifu_jtag_driver (
   task automatic step(input bit mode, input bit data, output bit out);
     tms = mode;
     tdi = data;
-    #(HALF_PERIOD);
+    #(half_period);
     out = tdo;
     if (tdo_en !== ((state == SHIFT_DR || state == SHIFT_IR) ? 1'b1 : 1'b0)) begin
       $display("BENCH FAIL jtag: tdo_en %b in state %s at %0t", tdo_en, state.name(), $realtime);
@@ -59,7 +60,7 @@ module ifu_jtag_driver (
     end
     tck = 1'b1;
     state = next_state(state, mode);
-    #(HALF_PERIOD);
+    #(half_period);
     tck = 1'b0;
   endtask
 
@@ -136,7 +137,7 @@ module ifu_jtag_driver (
 
   task automatic enter_update();
     tms = 1'b1;
-    #(HALF_PERIOD);
+    #(half_period);
     tck = 1'b1;
     update_rise = $realtime;
     state = next_state(state, 1'b1);
@@ -144,8 +145,8 @@ module ifu_jtag_driver (
 
   // tck stays high for at least half a period, so a caller that returns at once cannot make a zero-width pulse
   task automatic finish_update();
-    if ($realtime - update_rise < HALF_PERIOD)
-      #(HALF_PERIOD - ($realtime - update_rise));
+    if ($realtime - update_rise < half_period)
+      #(half_period - ($realtime - update_rise));
     tck = 1'b0;
     clock(1'b0);
   endtask

@@ -2606,6 +2606,102 @@ module ifu_tb;
     wait_cycles(SWEEP_CYCLES + 50);
   endtask
 
+  // a short core reset after a failing run with the start level still 1 and tck slow: rst_n is low for four clk
+  // cycles, the new run takes the macros a sweep after the release, and MBIST_STATUS is captured at the first or the
+  // second rising tck edge after rst_n falls, at the given tck frequency and number of reset phases. With
+  // clear_fault the fault is taken away as rst_n falls, so the new run passes and may end before the tap has seen
+  // the old done fall; a capture that reads done must still show the failing run's bit
+  task automatic status_across_short_reset(string path, int row, int bit_index, int fail_index, real tck_mhz,
+                                           int phases, bit clear_fault);
+    bit [63:0] data;
+    bit [13:0] fails;
+    bit done;
+    bit running;
+    int done_reads;
+    real tck_period_ns;
+    tck_period_ns = 1000.0 / tck_mhz;
+    done_reads = 0;
+    for (int phase = 0; phase < phases; phase++) begin
+      for (int capture_edge = 1; capture_edge <= 2; capture_edge++) begin
+        string where;
+        where = $sformatf("tck %0.1f MHz, phase %0d of %0d, capture at tck edge %0d after a 4-cycle rst_n%s",
+                          tck_mhz, phase, phases, capture_edge, clear_fault ? ", fault taken away" : "");
+        // a failing run: the first, or the one that the last reset started with the fault in place
+        ifu_bench_pkg::fault_path = path;
+        ifu_bench_pkg::fault_row = row;
+        ifu_bench_pkg::fault_bit = bit_index;
+        if (phase == 0 && capture_edge == 1 || clear_fault) begin
+          mbist_start(1'b1);
+          note_sweep();
+          mbist_wait_done(fails);
+          if (fails != 14'(1 << fail_index))
+            fail($sformatf("fault in %s gave fail bits %b before the reset, %s", path, fails, where));
+        end
+
+        // the status register is still selected, so the third rising edge from Run-Test/Idle is the capture
+        u_jtag.half_period = tck_period_ns / 2.0;
+        fork
+          begin
+            u_jtag.clock(1'b1);
+            u_jtag.clock(1'b0);
+            u_jtag.clock(1'b0);
+            u_jtag.shift(16, 64'h0, data);
+            u_jtag.clock(1'b1);
+            u_jtag.clock(1'b0);
+          end
+          begin
+            repeat (3 - capture_edge)
+              @(posedge tck);
+            #((phase + 0.25) * tck_period_ns / phases);
+            @(negedge clk);
+            rst_n = 1'b0;
+            if (clear_fault)
+              ifu_bench_pkg::fault_path = "";
+            reset_streams();
+            groups_since_clear = 0;
+            backend_waiting = 1'b0;
+            repeat (4)
+              @(posedge clk);
+            @(negedge clk);
+            rst_n = 1'b1;
+            note_sweep();
+          end
+        join
+        u_jtag.half_period = 10.0;
+
+        // read zero unless done, and never a pass for the failing run
+        done = data[0];
+        running = data[1];
+        fails = data[15:2];
+        if (running)
+          fail($sformatf("MBIST_STATUS %b reads running after a finished run, %s", data[15:0], where));
+        if (done && fails != 14'(1 << fail_index))
+          fail($sformatf("MBIST_STATUS %b reads done with fail bits %b, expected bit %0d, %s", data[15:0], fails,
+                         fail_index, where));
+        if (!done && fails != 0)
+          fail($sformatf("MBIST_STATUS %b reads fail bits without done, %s", data[15:0], where));
+        if (done)
+          done_reads++;
+
+        // the new run from the start level has ended with its own fail bits, since the capture's scan took 21 tck
+        // periods after rst_n and the run takes 2,563 clk cycles after a 256-cycle sweep
+        mbist_status(done, running, fails);
+        if (!done || running || fails != (clear_fault ? 14'd0 : 14'(1 << fail_index)))
+          fail($sformatf("the run after the reset reads done %0d running %0d fail bits %b, %s", done, running, fails,
+                         where));
+        if (clear_fault) begin
+          mbist_start(1'b0);
+          wait_cycles(SWEEP_CYCLES + 50);
+        end
+      end
+    end
+    $display("MBIST_STATUS across a short core reset at tck %0.1f MHz: done read in %0d of %0d captures", tck_mhz,
+             done_reads, 2 * phases);
+    ifu_bench_pkg::fault_path = "";
+    mbist_start(1'b0);
+    wait_cycles(SWEEP_CYCLES + 50);
+  endtask
+
   task automatic test_fault();
     int group;
     string half;
@@ -2616,6 +2712,8 @@ module ifu_tb;
     planted_fault("u_tag_b_lo", 5 + seed % 100, 40, 10);
     planted_fault("u_target_ram_1", 200, 63, 13);
     status_across_core_reset("u_tag_a_hi", 3 + seed % 120, 17, 9);
+    status_across_short_reset("u_tag_a_hi", 3 + seed % 120, 17, 9, 1.0, 4, 1'b0);
+    status_across_short_reset("u_bank_group_0.u_ram_lo", 7 + seed % 200, 5, 0, 0.2, 1, 1'b1);
     region_base = 39'h0_1400_0000;
     build_loop(6, 0, region_base);
     train_loop();
@@ -2660,7 +2758,7 @@ module ifu_tb;
     case (name)
       "workload", "conflict": limit_us = 60.0;
       "jtag": limit_us = 250.0;
-      "fault": limit_us = 400.0;
+      "fault": limit_us = 1500.0;
       default: limit_us = 150.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", limit_us));
