@@ -63,6 +63,7 @@ close $near
 # outlines, pins and connections before the swap, and the pins of every net and place of every cell
 source flow/eco_swap_procs.tcl
 source flow/eco_nets.tcl
+source flow/eco_markers.tcl
 set pins_before [eco_net_pins $block]
 set cells_before [eco_cell_places $block]
 set masters {}
@@ -163,21 +164,25 @@ write_db $build/eco_placed.odb
 # detailed route, extraction, setup swaps and the result in new sessions
 # each route takes up only the nets that lost their wires. Where the router finds no access point on a pin of a
 # kept wire (DRT-1231), that pin's net loses its wires too and the route runs again; after three such stops, or a
-# stop for another cause, every signal net is routed again
+# stop for another cause, every signal net is routed again. A route that ends with markers is not finished: the
+# nets named in its markers lose their wires and are routed again, up to two more times, since in R19 the router
+# spent 56 iterations on two M2 spacing markers of one net against a macro's obstruction and then stopped with them
 proc eco_route_run {input output scope} {
   set ::env(ECO_ROUTE_INPUT) $input
   set ::env(ECO_ROUTE_OUTPUT) $output
   set ::env(ECO_ROUTE_SCOPE) $scope
   set log $::build/logs/[file rootname $output].log
   file mkdir $::build/logs
+  # the router writes its marker report, empty if clean, only when it ends, so none is left from a run before
+  file delete $::build/reports/[file rootname $output]_drc.rpt
   return [catch {exec {*}$::openroad flow/eco_route.tcl |& tee $log >@ stdout} message]
 }
-proc eco_route_changed {input output} {
-  set ::env(ECO_ROUTE_UNWIRE) $::build/[file rootname $output]_unwire.txt
+# a route of the nets that lost their wires, with the pins that stop the router added; 1 if it stopped three times
+proc eco_route_attempts {input output} {
   file delete $::env(ECO_ROUTE_UNWIRE)
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     if {![eco_route_run $input $output unrouted]} {
-      return
+      return 0
     }
     set file [open $::build/logs/[file rootname $output].log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) } [read $file]]
@@ -193,9 +198,50 @@ proc eco_route_changed {input output} {
     }
     close $file
   }
-  puts "eco: the route of $input stopped, so every signal net is routed again"
-  if {[eco_route_run $input $output all]} {
-    error "eco: the route of every signal net of $input stopped, see $::build/logs/[file rootname $output].log"
+  return 1
+}
+proc eco_route_changed {input output} {
+  set name [file rootname $output]
+  set ::env(ECO_ROUTE_UNWIRE) $::build/${name}_unwire.txt
+  set ::env(ECO_ROUTE_NETS) $::build/${name}_nets.txt
+  file delete $::env(ECO_ROUTE_NETS)
+  if {[eco_route_attempts $input $output]} {
+    puts "eco: the route of $input stopped, so every signal net is routed again"
+    if {[eco_route_run $input $output all]} {
+      error "eco: the route of every signal net of $input stopped, see $::build/logs/$name.log"
+    }
+  }
+  # markers: their nets are routed again on the routed database; a pass that stops keeps the route before it
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    lassign [eco_marker_nets $::build/reports/${name}_drc.rpt] markers nets
+    if {!$markers} {
+      puts "eco: the route of $input ends with no marker"
+      return
+    }
+    if {![llength $nets]} {
+      puts "eco: the $markers markers of the route of $input name no net, so no route can take them up"
+      break
+    }
+    puts "eco: the route of $input ends with $markers markers on [llength $nets] nets ([join $nets {, }]), which lose\
+      their wires and are routed again (pass $pass)"
+    file copy -force $::build/$output $::build/${name}_markers.odb
+    file copy -force $::build/reports/${name}_drc.rpt $::build/reports/${name}_markers_drc.rpt
+    set file [open $::env(ECO_ROUTE_NETS) w]
+    puts $file [join $nets \n]
+    close $file
+    if {[eco_route_attempts ${name}_markers.odb $output]} {
+      puts "eco: the route of the marked nets stopped, so the route before it is kept with its markers"
+      file copy -force $::build/${name}_markers.odb $::build/$output
+      file copy -force $::build/reports/${name}_markers_drc.rpt $::build/reports/${name}_drc.rpt
+      break
+    }
+    file delete $::env(ECO_ROUTE_NETS)
+  }
+  lassign [eco_marker_nets $::build/reports/${name}_drc.rpt] markers nets
+  if {$markers} {
+    puts "eco: the route of $input ends with $markers markers on [join $nets {, }]"
+  } else {
+    puts "eco: the route of $input ends with no marker"
   }
 }
 proc eco_swap_run {input spef output} {

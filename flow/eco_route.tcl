@@ -30,6 +30,23 @@ if {$scope eq "unrouted" && [info exists ::env(ECO_ROUTE_UNWIRE)] && [file exist
   }
   close $file
 }
+# nets named in the markers of the route before, listed by flow/eco.tcl, lose their wires
+if {$scope eq "unrouted" && [info exists ::env(ECO_ROUTE_NETS)] && [file exists $::env(ECO_ROUTE_NETS)]} {
+  set file [open $::env(ECO_ROUTE_NETS)]
+  foreach name [split [string trim [read $file]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: no net $name, which a marker names"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  close $file
+}
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue

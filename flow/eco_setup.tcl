@@ -36,7 +36,20 @@ read_spef -name extracted $build/$eco_spef
 # every mode is timed at both corners, as sign-off times them, so a repair sees the checks of all four modes at once
 # the port-budget helper keeps one record per session of ports with a referenced input delay and refuses the next
 # mode's delay on them, although each mode keeps its own, so the record is cleared before each mode
+# clock gates: in shift and capture test_mode holds each gate's SE at 1, and the timer then passes no clock edge
+# through the gate, so the registers behind it would go untimed there (on R19's final database the hold miss that
+# sign-off found in shift at FF had no path at all). The gate's clock arc is the same with SE at 0 and ENA free, so
+# in those modes SE is set to 0 for the timer alone
 set ::clock_tree_built 1
+set gate_enables {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_enables [get_pins [get_full_name [get_cells [$inst getName]]]/SE]
+  }
+}
+if {![llength $gate_enables]} {
+  error "eco: no clock gate found"
+}
 set modes {func shift capture mbist}
 foreach mode $modes {
   set_mode $mode
@@ -48,6 +61,9 @@ foreach mode $modes {
   }
   read_sdc -mode $mode constraints/$mode.sdc
   set_propagated_clock [all_clocks]
+  if {$mode in {shift capture}} {
+    set_case_analysis 0 $gate_enables
+  }
 }
 source $platform/setRC.tcl
 

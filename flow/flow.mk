@@ -104,7 +104,7 @@ ROUTE_INPUTS := $(FLOW_BUILD)/cts.odb flow/route.tcl flow/route_fit.tcl flow/rou
                 flow/grt_report.tcl flow/route_repair.tcl flow/route_regrt.tcl flow/route_detail.tcl \
                 $(STAGE_SDC)
 ECO_INPUTS := $(FLOW_BUILD)/route.odb flow/eco.tcl flow/eco_setup.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/eco_split.tcl \
-              flow/eco_nets.tcl flow/eco_report.tcl flow/eco_swap_procs.tcl flow/eco_final_swap.tcl flow/route_setup.tcl \
+              flow/eco_nets.tcl flow/eco_markers.tcl flow/eco_report.tcl flow/eco_swap_procs.tcl flow/eco_final_swap.tcl flow/route_setup.tcl \
               $(foreach mode,$(FLOW_MODES),constraints/$(mode).sdc) $(STAGE_SDC)
 FINAL_INPUTS := $(FLOW_BUILD)/eco.odb flow/final.tcl $(STAGE_SETUP)
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# the route stage's overflow test, the cut-traffic count, the guide map and the slack gap, each on a good and a bad
+# the route stage's overflow test, the cut-traffic count, the guide map, the slack gap and the ECO's marker reader, each on a good and a bad
 # input from tests/cases; the script passes only if each gives the expected answer on both
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -56,8 +56,33 @@ if python3 scripts/slack_gap.py tests/cases/slack_first.txt tests/cases/slack_ba
     failed=1
 fi
 
+markers() {
+    echo "source flow/eco_markers.tcl; puts [eco_marker_nets $1]" | tclsh /dev/stdin 2>&1
+}
+if [ "$(markers tests/cases/eco_markers_two.rpt)" != "2 net7310" ]; then
+    echo "checks: eco_marker_nets misread the 2 markers of net7310 in tests/cases/eco_markers_two.rpt"
+    failed=1
+fi
+if [ "$(markers tests/cases/eco_markers_clean.rpt)" != "0 {}" ]; then
+    echo "checks: eco_marker_nets found markers in an empty report"
+    failed=1
+fi
+if [ "$(markers tests/cases/eco_markers_no_net.rpt)" != "1 {}" ]; then
+    echo "checks: eco_marker_nets misread the marker without a net in tests/cases/eco_markers_no_net.rpt"
+    failed=1
+fi
+out=$(markers tests/cases/eco_markers_bad.rpt)
+if ! grep -q "unparsed line" <<<"$out"; then
+    echo "checks: eco_marker_nets read tests/cases/eco_markers_bad.rpt, which has a line of another form"
+    failed=1
+fi
+if echo "source flow/eco_markers.tcl; eco_marker_nets tests/cases/eco_markers_missing.rpt" | tclsh /dev/stdin > /dev/null 2>&1; then
+    echo "checks: eco_marker_nets passed a missing report"
+    failed=1
+fi
+
 if ((failed)); then
     echo "checks: FAIL"
     exit 1
 fi
-echo "checks: route_fit, cut_traffic, guide_map and slack_gap give the expected answer on good and bad inputs"
+echo "checks: route_fit, cut_traffic, guide_map, slack_gap and eco_marker_nets give the expected answer on good and bad inputs"
