@@ -204,16 +204,20 @@ proc eco_route_changed {input output} {
   set name [file rootname $output]
   set ::env(ECO_ROUTE_UNWIRE) $::build/${name}_unwire.txt
   set ::env(ECO_ROUTE_NETS) $::build/${name}_nets.txt
-  file delete $::env(ECO_ROUTE_NETS)
+  set ::env(ECO_ROUTE_KEEPOUT) $::build/${name}_keepout.txt
+  file delete $::env(ECO_ROUTE_NETS) $::env(ECO_ROUTE_KEEPOUT)
   if {[eco_route_attempts $input $output]} {
     puts "eco: the route of $input stopped, so every signal net is routed again"
     if {[eco_route_run $input $output all]} {
       error "eco: the route of every signal net of $input stopped, see $::build/logs/$name.log"
     }
   }
-  # markers: their nets are routed again on the routed database; a pass that stops keeps the route before it
+  # markers: their nets are routed again on the routed database; a pass that stops keeps the route before it. A
+  # marker against an instance, such as a macro's obstruction, also becomes a keep-out on its layer for the next
+  # route alone: in trial E14 the route of net7310 alone, on R19's ECO database, came back to the same macro edge
+  # with the same two markers
   for {set pass 1} {$pass <= 2} {incr pass} {
-    lassign [eco_marker_nets $::build/reports/${name}_drc.rpt] markers nets
+    lassign [eco_marker_nets $::build/reports/${name}_drc.rpt] markers nets boxes
     if {!$markers} {
       puts "eco: the route of $input ends with no marker"
       return
@@ -229,6 +233,11 @@ proc eco_route_changed {input output} {
     set file [open $::env(ECO_ROUTE_NETS) w]
     puts $file [join $nets \n]
     close $file
+    set file [open $::env(ECO_ROUTE_KEEPOUT) a]
+    foreach box $boxes {
+      puts $file $box
+    }
+    close $file
     if {[eco_route_attempts ${name}_markers.odb $output]} {
       puts "eco: the route of the marked nets stopped, so the route before it is kept with its markers"
       file copy -force $::build/${name}_markers.odb $::build/$output
@@ -237,6 +246,7 @@ proc eco_route_changed {input output} {
     }
     file delete $::env(ECO_ROUTE_NETS)
   }
+  file delete $::env(ECO_ROUTE_KEEPOUT)
   lassign [eco_marker_nets $::build/reports/${name}_drc.rpt] markers nets
   if {$markers} {
     puts "eco: the route of $input ends with $markers markers on [join $nets {, }]"

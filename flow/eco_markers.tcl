@@ -1,7 +1,8 @@
 # the markers that a detailed route left, read from its report (called from flow/eco.tcl; tested by
 # tests/checks/run.sh on tests/cases/eco_markers_*.rpt)
-# the count of markers in a route's report and the nets that they name, each once. A missing report or a line of
-# another form stops the stage
+# the count of markers in a route's report, the nets that they name, each once, and the box and layer of each
+# marker that also names an instance, such as a macro's obstruction. A missing report or a line of another form
+# stops the stage
 proc eco_marker_nets {report} {
   if {![file exists $report]} {
     error "eco: no marker report $report"
@@ -11,20 +12,32 @@ proc eco_marker_nets {report} {
   close $file
   set markers 0
   set nets {}
+  set boxes {}
+  set instance 0
+  set number {(-?[0-9]+(?:\.[0-9]+)?)}
   foreach line $lines {
-    if {[string trim $line] eq "" || [regexp {^\s*bbox = } $line]} {
+    if {[string trim $line] eq ""} {
       continue
     } elseif {[regexp {^violation type: } $line]} {
       incr markers
+      set instance 0
     } elseif {[regexp {^\s*srcs:(.*)$} $line - sources]} {
       foreach source $sources {
         if {[regexp {^net:(.+)$} $source - net] && $net ni $nets} {
           lappend nets $net
         }
+        if {[string match inst:* $source]} {
+          set instance 1
+        }
+      }
+    } elseif {[regexp "^\\s*bbox = \\($number, $number\\) - \\($number, $number\\) on Layer (\\S+)\$" $line - \
+                 x1 y1 x2 y2 layer]} {
+      if {$instance} {
+        lappend boxes [list $layer $x1 $y1 $x2 $y2]
       }
     } else {
       error "eco: unparsed line in $report: $line"
     }
   }
-  return [list $markers $nets]
+  return [list $markers $nets $boxes]
 }

@@ -47,6 +47,27 @@ if {$scope eq "unrouted" && [info exists ::env(ECO_ROUTE_NETS)] && [file exists 
   }
   close $file
 }
+# keep-outs around the markers of the route before that met an instance, on the marker's layer and 0.2 um beyond
+# it on every side, for this route alone; they are removed before the database is written
+set keepouts {}
+if {$scope eq "unrouted" && [info exists ::env(ECO_ROUTE_KEEPOUT)] && [file exists $::env(ECO_ROUTE_KEEPOUT)]} {
+  set units [$block getDbUnitsPerMicron]
+  set file [open $::env(ECO_ROUTE_KEEPOUT)]
+  foreach box [split [string trim [read $file]] \n] {
+    lassign $box name x1 y1 x2 y2
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL"} {
+      error "eco: no layer $name for a keep-out"
+    }
+    set edges {}
+    foreach value [list [expr {$x1 - 0.2}] [expr {$y1 - 0.2}] [expr {$x2 + 0.2}] [expr {$y2 + 0.2}]] {
+      lappend edges [expr {round($value * $units)}]
+    }
+    lappend keepouts [odb::dbObstruction_create $block $layer {*}$edges]
+    puts "eco: keep-out on $name at $edges"
+  }
+  close $file
+}
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -61,4 +82,7 @@ puts "eco: route of scope $scope, $unrouted signal nets to route"
 detailed_route -output_drc $build/reports/${output}_drc.rpt -output_maze $build/reports/${output}_maze.log \
   -drc_report_iter_step 4 -verbose 1
 check_antennas -report_file $build/reports/${output}_antennas.txt
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 write_db $build/$::env(ECO_ROUTE_OUTPUT)
