@@ -47,24 +47,41 @@ if {$scope eq "unrouted" && [info exists ::env(ECO_ROUTE_NETS)] && [file exists 
   }
   close $file
 }
-# keep-outs around the markers of the route before that met an instance, on the marker's layer and 0.2 um beyond
-# it on every side, for this route alone; they are removed before the database is written
+# keep-outs beside the instances that markers of the route before met, for this route alone: on the marker's
+# layer, a strip 0.2 um wide outside the instance's edge nearest the marker, 5 um along it to each side, so that the
+# route keeps its wires and via enclosures off that stretch of the edge. They are removed before the database is
+# written
 set keepouts {}
 if {$scope eq "unrouted" && [info exists ::env(ECO_ROUTE_KEEPOUT)] && [file exists $::env(ECO_ROUTE_KEEPOUT)]} {
   set units [$block getDbUnitsPerMicron]
+  set width [expr {round(0.2 * $units)}]
+  set reach [expr {round(5.0 * $units)}]
   set file [open $::env(ECO_ROUTE_KEEPOUT)]
   foreach box [split [string trim [read $file]] \n] {
-    lassign $box name x1 y1 x2 y2
+    lassign $box name x1 y1 x2 y2 instance
     set layer [[ord::get_db_tech] findLayer $name]
     if {$layer eq "NULL"} {
       error "eco: no layer $name for a keep-out"
     }
-    set edges {}
-    foreach value [list [expr {$x1 - 0.2}] [expr {$y1 - 0.2}] [expr {$x2 + 0.2}] [expr {$y2 + 0.2}]] {
-      lappend edges [expr {round($value * $units)}]
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $instance for a keep-out"
+    }
+    set outline [$inst getBBox]
+    lassign [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]] left bottom right top
+    set x [expr {round(($x1 + $x2) / 2.0 * $units)}]
+    set y [expr {round(($y1 + $y2) / 2.0 * $units)}]
+    set sides [list [list [expr {abs($x - $left)}] west] [list [expr {abs($x - $right)}] east] \
+                 [list [expr {abs($y - $bottom)}] south] [list [expr {abs($y - $top)}] north]]
+    set side [lindex [lsort -integer -index 0 $sides] 0 1]
+    switch $side {
+      west {set edges [list [expr {$left - $width}] [expr {$y - $reach}] $left [expr {$y + $reach}]]}
+      east {set edges [list $right [expr {$y - $reach}] [expr {$right + $width}] [expr {$y + $reach}]]}
+      south {set edges [list [expr {$x - $reach}] [expr {$bottom - $width}] [expr {$x + $reach}] $bottom]}
+      north {set edges [list [expr {$x - $reach}] $top [expr {$x + $reach}] [expr {$top + $width}]]}
     }
     lappend keepouts [odb::dbObstruction_create $block $layer {*}$edges]
-    puts "eco: keep-out on $name at $edges"
+    puts "eco: keep-out on $name beside the $side edge of $instance at $edges"
   }
   close $file
 }

@@ -60,7 +60,7 @@ markers() {
     echo "source flow/eco_markers.tcl; puts [eco_marker_nets $1]" | tclsh /dev/stdin 2>&1
 }
 if [ "$(markers tests/cases/eco_markers_two.rpt)" != \
-     "2 net7310 {{M2 61.9720 40.2210 61.9870 40.2390} {M2 61.9720 44.1540 61.9870 44.1720}}" ]; then
+     "2 net7310 {{M2 61.9720 40.2210 61.9870 40.2390 u_front.u_bank_group_0.u_ram_lo.u_macro} {M2 61.9720 44.1540 61.9870 44.1720 u_front.u_bank_group_0.u_ram_lo.u_macro}}" ]; then
     echo "checks: eco_marker_nets misread the 2 markers of net7310 in tests/cases/eco_markers_two.rpt"
     failed=1
 fi
@@ -68,7 +68,7 @@ if [ "$(markers tests/cases/eco_markers_clean.rpt)" != "0 {} {}" ]; then
     echo "checks: eco_marker_nets found markers in an empty report"
     failed=1
 fi
-if [ "$(markers tests/cases/eco_markers_no_net.rpt)" != "1 {} {{M2 61.9720 40.2210 61.9870 40.2390}}" ]; then
+if [ "$(markers tests/cases/eco_markers_no_net.rpt)" != "1 {} {{M2 61.9720 40.2210 61.9870 40.2390 u_front.u_bank_group_0.u_ram_lo.u_macro}}" ]; then
     echo "checks: eco_marker_nets misread the marker without a net in tests/cases/eco_markers_no_net.rpt"
     failed=1
 fi
