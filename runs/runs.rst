@@ -117,6 +117,14 @@ R19    a86afcc  make signoff, mended RTL,    GDS             +23.3   0        -9
                 FAIL routing, hold, goal
 E12    a86afcc  route of one marker net on   detailed route  n/a     n/a      n/a    n/a       n/a      n/a
                 R19's ECO database
+V2     8b8a90a  bench on the MBIST status    bench           n/a     n/a      n/a    n/a       n/a      n/a
+                at a slow tck
+E13    df9476a  ECO timing of gated          final database  n/a     n/a      -18.4  n/a       n/a      n/a
+                registers, R19's final
+E14    df9476a  ECO marker pass on R19's     detailed route  n/a     n/a      n/a    n/a       2        n/a
+                ECO database, stopped
+E15    d50d085  marker pass, box keep-outs,  detailed route  n/a     n/a      n/a    n/a       2        n/a
+                R19's ECO database, stopped
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -182,6 +190,10 @@ Records:
 - V1: ``v1_rtl_defects.rst`` (each new test before and after its RTL change; the redirect latency sweep)
 - R19 and E12: ``r19_full_run.rst`` (R19: sign-off slack on the final database, hold is the worst, in shift at FF;
   DRC is the router's markers in the final database; E12: stopped on DRT-1231)
+- V2: ``v2_mbist_status.rst`` (the new test before and after the RTL change)
+- E13, E14 and E15: ``r20_full_run.rst`` (E13: hold in shift at FF in the ECO stage's eight-scene session, with
+  clock-gate SE at 0, on R19's final database and sign-off's FF parasitics; E14 and E15: the router's markers when
+  the trial ended)
 - E11: ``e11_eco_split.rst`` (slew at SS on the global-route estimate of the ECO's first slew round; no timing)
 - T10: ``t10_route_slew.rst`` (slack, hold and overflow on the global route after the second round)
 - T8: ``t8_port_registers.rst`` (the tree stage's port-register moves on a copy of R14's stitched database;

@@ -31,6 +31,11 @@ test. These changes have been made since:
   waiting invalidate-all is dropped with its request; the fill unit judges a credit pulse against the credits held
   at the port in its own cycle; an overdue target-table update takes its edge over a redirect or a miss; and the
   MBIST fail bits are cleared only when the next run takes the macros, not by a core reset.
+- commit 8b8a90a keeps `MBIST_STATUS` true across a core reset at any `tck` frequency (record
+  `runs/v2_mbist_status.rst`): the fail bits change only at the edge that sets `done`, and the engine sets `done`
+  only once the TAP's synchronized `done`, brought back to `clk` by a new synchronizer, reads 0. Before it, the next
+  run cleared the fail bits a sweep after a short core reset, so with `tck` at 1 MHz a capture in the TAP's two-edge
+  window read `done` with no fail bit for a failing run.
 
 The outline stays as frozen.
 
