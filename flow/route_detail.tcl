@@ -8,6 +8,10 @@ file mkdir $build/reports
 # an overflowing global route leaves shorts that no number of detailed-route passes removes, so the stage stops here
 # unless the route fits
 source flow/route_layers.tcl
+# M6 over the centre column: the macros block M1 to M4 there, so M6 carries every horizontal wire across it, and
+# R20's third global route overflowed M6 by 59 (at most 2 on an edge) about (174, 53) um while M4 and M7 kept room.
+# The route that the detailed router follows keeps no derating on M6, where no cell pin needs access room
+set_global_routing_layer_adjustment M6 0
 pin_access
 file delete -force $build/reports/congestion.rpt
 # the same options as the first global route (flow/route.tcl)
