@@ -21,10 +21,15 @@ write_guides $build/route.guide
 write_db $build/grt.odb
 source flow/route_fit.tcl
 set congested [congested_regions $build/reports/congestion.rpt]
-if {$congested > 0} {
+set beyond [regions_beyond_reach $build/reports/congestion.rpt]
+if {$beyond > 0} {
   error "route: global route overflows in $congested regions ($build/reports/congestion.rpt), so no detailed route"
 }
-puts "route: global route without overflow"
+if {$congested > 0} {
+  puts "route: global route with $congested regions over capacity by one track, left to the detailed router"
+} else {
+  puts "route: global route without overflow"
+}
 
 # global-route timing
 # the report on the global route runs in a session of its own (flow/grt_report.tcl, reading grt.odb), because an

@@ -15,6 +15,28 @@ if [ "$(regions tests/cases/congestion_overflow.rpt)" != 2 ]; then
     echo "checks: route_fit did not find the 2 congested regions of tests/cases/congestion_overflow.rpt"
     failed=1
 fi
+beyond() {
+    tclsh <<TCL
+source flow/route_fit.tcl
+puts [regions_beyond_reach $1]
+TCL
+}
+if [ "$(beyond tests/cases/congestion_overflow.rpt)" != 1 ]; then
+    echo "checks: regions_beyond_reach did not find the region over by two tracks in tests/cases/congestion_overflow.rpt"
+    failed=1
+fi
+if [ "$(beyond tests/cases/congestion_by_one.rpt)" != 0 ]; then
+    echo "checks: regions_beyond_reach stopped on two regions over by one track in tests/cases/congestion_by_one.rpt"
+    failed=1
+fi
+if [ "$(beyond tests/cases/congestion_three.rpt)" != 3 ]; then
+    echo "checks: regions_beyond_reach passed three regions in tests/cases/congestion_three.rpt"
+    failed=1
+fi
+if echo "source flow/route_fit.tcl; regions_beyond_reach tests/cases/congestion_no_figure.rpt" | tclsh /dev/stdin > /dev/null 2>&1; then
+    echo "checks: regions_beyond_reach passed a region without an overflow figure"
+    failed=1
+fi
 if [ "$(regions tests/cases/congestion_none.rpt)" != 0 ]; then
     echo "checks: route_fit found congestion in an empty report"
     failed=1
@@ -86,4 +108,4 @@ if ((failed)); then
     echo "checks: FAIL"
     exit 1
 fi
-echo "checks: route_fit, cut_traffic, guide_map, slack_gap and eco_marker_nets give the expected answer on good and bad inputs"
+echo "checks: route_fit (both tests), cut_traffic, guide_map, slack_gap and eco_marker_nets give the expected answer on good and bad inputs"
