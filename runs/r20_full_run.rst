@@ -44,5 +44,10 @@ the macro.
 E15, the same route with an M2 keep-out 0.2 um beyond each of the four earlier markers (commit d50d085). The
 markers moved again, to y 39.46 and 44.66 um, at iteration 16, and the trial was stopped when R20's detailed route
 began. Commit 4089d9b therefore sets the keep-out as a strip 0.2 um wide outside the instance's edge nearest the
-marker, 5 um along it to each side. That strip was created and removed on the same database, but it has not been
-tried in a route.
+marker, 5 um along it to each side.
+
+E16, the same route with the two strips of commit 4089d9b for R19's two markers (M2, x 61.972 to 62.172 um, y 35.23
+to 45.23 and 39.16 to 49.16 um), and with the DRT-1231 pin's net unwired from the start, as the marker loop's second
+attempt does. The router read 56 markers after its first pass, then 18 and 18, and none after the third. It wrote
+an empty marker report after 18.5 minutes at 8 threads (peak 29.2 GB), and the strips were removed before the
+database was written.

@@ -125,6 +125,8 @@ E14    df9476a  ECO marker pass on R19's     detailed route  n/a     n/a      n/
                 ECO database, stopped
 E15    d50d085  marker pass, box keep-outs,  detailed route  n/a     n/a      n/a    n/a       2        n/a
                 R19's ECO database, stopped
+E16    4089d9b  marker pass, edge strips,    detailed route  n/a     n/a      n/a    n/a       0        n/a
+                R19's ECO database
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -191,8 +193,8 @@ Records:
 - R19 and E12: ``r19_full_run.rst`` (R19: sign-off slack on the final database, hold is the worst, in shift at FF;
   DRC is the router's markers in the final database; E12: stopped on DRT-1231)
 - V2: ``v2_mbist_status.rst`` (the new test before and after the RTL change)
-- E13, E14 and E15: ``r20_full_run.rst`` (E13: hold in shift at FF in the ECO stage's eight-scene session, with
-  clock-gate SE at 0, on R19's final database and sign-off's FF parasitics; E14 and E15: the router's markers when
+- E13 to E16: ``r20_full_run.rst`` (E13: hold in shift at FF in the ECO stage's eight-scene session, with
+  clock-gate SE at 0, on R19's final database and sign-off's FF parasitics; E14 to E16: the router's markers when
   the trial ended)
 - E11: ``e11_eco_split.rst`` (slew at SS on the global-route estimate of the ECO's first slew round; no timing)
 - T10: ``t10_route_slew.rst`` (slack, hold and overflow on the global route after the second round)
