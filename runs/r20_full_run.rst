@@ -51,3 +51,32 @@ to 45.23 and 39.16 to 49.16 um), and with the DRT-1231 pin's net unwired from th
 attempt does. The router read 56 markers after its first pass, then 18 and 18, and none after the third. It wrote
 an empty marker report after 18.5 minutes at 8 threads (peak 29.2 GB), and the strips were removed before the
 database was written.
+
+R20
+---
+
+R20 is ``make FLOW_THREADS=12 route`` from a clean clone of 8b8a90a, beside the locked limits, with an empty build
+folder. It was followed by ``make -o build/flow/route.odb FLOW_THREADS=12 signoff`` in the same clone, brought to
+d08cd60, which carries the ECO changes tried above. On the stitched database, sign-off's crossings (17 of 17, with
+the new synchronizer's entry), gate simulation (24 of 24), equiv (6 of 6) and rtl (6 of 6) passed
+(``signoff run --only crossings,gatesim,equiv,rtl -D stage=stitch``).
+
+Route stage. The first global route, which only gives the first slew repair its parasitics, ended with an overflow
+of 34 in the router's final report (at most 3 on an edge) and the congestion warning. The second ended with none.
+The congestion reports of both still listed two regions over capacity by one track, at (170, 17) and (119, 102)
+um, and the stage's log names them as congested regions. The third global route, the one that the detailed router follows,
+ended with an M6 overflow of 59 (at most 2 on an edge). The router gave its congestion warning (GRT-0115) and the
+hint to reduce the layer adjustment from 5% to 0% (GRT-0704). The fit test stopped the stage on that route, which
+was correct.
+
+Commit b4cb936 keeps no derating on M6 in that last global route. The route's last session
+(``flow/route_detail.tcl``, whose inputs are the repaired database of the sessions before it) was then run again by
+hand in the clone. It ended with no overflow on any layer and no warning, in 7 minutes. The congestion report still
+listed the same two regions over by one track, and the fit test stopped the stage again, this time wrongly. Commit
+d08cd60 leaves at most two regions over by one track to the detailed router, and the session was run a third time.
+
+Since the sessions before it did not change, the clone's route stage is what a clean ``make`` of d08cd60 gives; a
+``make`` there repeats them only because the stage's stamp covers every file of the stage. The last global route
+read -9.4 ps setup and -2.8 ps hold on the estimate (R19: +6.1 and -6.3), with 1,070,071 um of wire. The detailed
+route took 52.6 minutes at 12 threads (peak 32.7 GB). Its markers after each pass were 25,040, 6,332, 5,490, 532,
+344, 283, 206, 143, 70, 66, 35, 33, 33, 3, 2, 2 and 0.

@@ -39,16 +39,31 @@ test. These changes have been made since:
 
 The outline stays as frozen.
 
-The latest full run is R19 (record `runs/r19_full_run.rst`), the first layout of the RTL mended at a86afcc:
+The latest complete full run is R19 (record `runs/r19_full_run.rst`), the first layout of the RTL mended at a86afcc:
 `make signoff` from a clean clone beside the locked limits with an empty build folder, in one pass, flow of a86afcc
 (the clone was brought to cc3aa16 during the route stage, which changes only the crossing list and the records).
 Sign-off ended "SIGNOFF FAIL ifu (not signed off): 24 passed; failed: routing, slack, electrical; open: goals".
 `electrical` failed only on its stale pending row, since no pin is over the slew or capacitance limit, and that row
-is now removed. The pending list now has a row for each of the three misses (two router markers, one hold miss of
-9.3 ps in shift at FF, and the redirect latency during a fill write burst). A run of sign-off's electrical, slack and
-routing checks alone on R19's final database with this list read electrical PASS and slack and routing OPEN. R19's final database is the best one of
-the current RTL. The figures below are R19's (flow of a86afcc) unless a row names another run. Every power, drop and
-timing figure rests on the typical-only SRAM views and is an estimate.
+is now removed. The pending list has a row for each of the three misses (two router markers, one hold miss of 9.3 ps
+in shift at FF, and the redirect latency during a fill write burst). A run of sign-off's electrical, slack and
+routing checks alone on R19's final database with this list read electrical PASS and slack and routing OPEN. The
+figures below are R19's (flow of a86afcc) unless a row names another run. Every power, drop and timing figure rests
+on the typical-only SRAM views and is an estimate.
+
+**R19 is not a layout of the current RTL.** Commit 8b8a90a changed the MBIST engine and added a synchronizer (the
+`MBIST_STATUS` change above), and no layout of that RTL has been signed off yet. Run R20 (record
+`runs/r20_full_run.rst`) is `make route` from a clean clone of 8b8a90a, then `make -o build/flow/route.odb signoff`
+in the same clone at d08cd60. The last session of its route stage was run again by hand after b4cb936 and d08cd60
+changed it. On R20's stitched database, sign-off's crossings (17 of 17), gate simulation (24 of 24), equiv and rtl
+pass. Its detailed route converged with no marker. Its ECO stage was still running when this was written, so R20
+has no final database, sign-off or own-check figure here.
+
+Three changes to the ECO stage since R19 were tried on copies of R19's databases, and R20 is the first full run to
+use them:
+registers behind clock gates are now timed in shift and capture (trial E13: the endpoint of R19's hold miss had no
+path in the ECO's sessions), a route that ends with markers routes the marked nets again (trial E14), and a marker
+against a macro's edge keeps the next route off that stretch of the edge (trials E15 and E16; E16 routed `net7310`
+with no marker).
 
 ## Targets and results
 
@@ -89,11 +104,16 @@ Open, each with a row in `signoff/pending`:
 
 - Routing: 2 M2 spacing markers of `net7310` against the obstruction of `u_front.u_bank_group_0.u_ram_lo.u_macro`,
   left by the ECO's first route after its 64 iterations. No later ECO route ran, since the next slew round found no
-  pin over the limit. A route of that net alone (trial E12) stopped on a pin without access point.
+  pin over the limit. A route of that net alone (trial E12) stopped on a pin without access point; the ECO's new
+  marker pass, with the router kept off that stretch of the macro's edge, routed it with no marker (trial E16).
 - Hold in shift at FF: -9.3 ps on one `scan_en` endpoint behind a fetch-queue clock gate. The ECO's own session read
-  +5.4 ps there.
+  +5.4 ps there, because it timed no register behind a clock gate in shift and capture; the ECO stage now does
+  (trial E13).
 - Redirect latency: 18 edges against the eight-cycle limit when a redirect meets fill write bursts (specification,
   Pipeline).
+
+Open without a pending row, since it concerns no signed-off layout: the layout of the current RTL (commit 8b8a90a),
+whose run R20 had not reached sign-off when this was written.
 
 The release: `signoff run signoff/ifu.toml --release` has not been run on R19. The last release run was on R16's
 final database (record `runs/l1_release_run.rst`), of the RTL before a86afcc. The block is not signed off, so no
@@ -123,7 +143,7 @@ and KLayout. The protocol models also need Rumur (Debian package `rumur`).
 | `python3 scripts/guide_map.py build/flow/route.guide FILE.png` | occupancy of the global route's guides against the tracks, as a PNG |
 | `make grt-report` | timing on the global route, from the database that the route stage writes on the way |
 | `scripts/endpoint_slack.tcl`, `scripts/slack_gap.py` | endpoint slacks of a database on its guides or an extracted SPEF, and the gap between two such lists (record K1) |
-| `make cts route eco final views` | clock tree with a leaf-buffer copy for each macro clock pin, registers that the tree builder hung on a branch net moved to their nearest leaf, the chains in leaf order and the port registers on leaves near the mean arrival, routing with slew, setup and hold repair on the estimate session's global route and two more rounds of slew repair, each on a global route of the repaired design, the ECO (a slew and capacitance repair on the extracted route, threshold-voltage swaps for setup and hold and hold buffers, a detailed route of the nets that lost their wires, setup and hold swaps on the new route's extraction, and up to two further slew rounds, each with its route and swaps), final database with GDS, netlists, parasitics, abstract, chain file and timing views |
+| `make cts route eco final views` | clock tree with a leaf-buffer copy for each macro clock pin, registers that the tree builder hung on a branch net moved to their nearest leaf, the chains in leaf order and the port registers on leaves near the mean arrival, routing with slew, setup and hold repair on the estimate session's global route and two more rounds of slew repair, each on a global route of the repaired design (the last with no derating on M6, and left to the detailed router with at most two regions over by one track), the ECO (a slew and capacitance repair on the extracted route, threshold-voltage swaps for setup and hold and hold buffers, a detailed route of the nets that lost their wires, with up to two further routes of the nets that its markers name and keep-outs beside the macro edges that they meet, setup and hold swaps on the new route's extraction, clock gates' SE set to 0 for the timer in shift and capture, and up to two further slew rounds, each with its route and swaps), final database with GDS, netlists, parasitics, abstract, chain file and timing views |
 | `make eco-swap-check` | the ECO stage on the routed database with a repair that resizes a buffer (`tests/cases/eco_bad_swap.tcl`); passes when the stage stops on the changed outline |
 | `make own-checks CHECK_STAGE=final` | the project's own checks (scan shift, four-state netlist run, SLVT share, utilization, chains, hold buffers, clock tree) on the final database; `stitch` is the default stage |
 | `make signoff` | everything to GDS, then `signoff run signoff/ifu.toml --record` (figures to `runs/signoff.csv`) and the own checks on the final database |
