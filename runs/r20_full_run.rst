@@ -80,3 +80,83 @@ Since the sessions before it did not change, the clone's route stage is what a c
 read -9.4 ps setup and -2.8 ps hold on the estimate (R19: +6.1 and -6.3), with 1,070,071 um of wire. The detailed
 route took 52.6 minutes at 12 threads (peak 32.7 GB). Its markers after each pass were 25,040, 6,332, 5,490, 532,
 344, 283, 206, 143, 70, 66, 35, 33, 33, 3, 2, 2 and 0.
+
+ECO stage (flow of d08cd60, 50 minutes). The first slew round found 7 pins over the limit on the routed database,
+added 69 cells and took the wires of 128 changed nets and 342 beside them. On that round's extraction, before any
+swap, the eight-scene session read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - scenes
+     - setup (ps)
+     - hold (ps)
+   * - func, capture at SS
+     - -83.2 (44 endpoints)
+     - -4.0
+   * - mbist at SS
+     - +2.5
+     - -4.0
+   * - every mode at FF
+     - over +320
+     - -18.0 (131 endpoints in func, shift and capture)
+
+Repairs: 24 setup swaps, 303 hold swaps and 68 hold buffers. The first ECO route took up 1,989 nets. It stopped on
+DRT-1231 at ``u_front.u_fill.entry_beat1_data[13]/SE``, took up that pin's net as well and ran again with 1,990
+nets. The route ended with no marker after 28 minutes (peak 31.3 GB), so the marker pass had nothing to do. The swaps
+on the new route's extraction were 5 for setup and 12 for hold. The second slew round found no pin over the limit,
+so no further route ran. The result session read setup +5.3 ps at SS in func and capture, +5.6 in mbist and +306.2
+in shift, hold +3.5 ps at FF and +20.5 at SS in every mode, and no slew or capacitance miss.
+
+Final database and sign-off. The final stage, the views with their read-back and ``signoff run signoff/ifu.toml
+--record`` (at -j 8) ran inside ``make signoff``. Sign-off ended "SIGNOFF FAIL ifu (not signed off): 25 passed;
+failed: routing, slack; open: goals". Each failure was only a pending row of R19 under which nothing failed. Slack
+read "nothing fails under the pending row ifu:slack:hold/shift/FF: remove the row", and routing read the same for
+``ifu:routing:rules/Metal_Spacing/M2``. Both rows are removed. Figures from sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - R20
+   * - setup, SS
+     - +5.3 ps in func and capture (``u_front.u_control.read_final`` to
+       ``u_front.u_bank_group_0.u_ram_lo.bypass[121]``), +5.6 in mbist, +306.2 in shift
+   * - hold
+     - +3.3 ps at FF, +13.0 at TT, +20.5 at SS, the same in every mode
+   * - routing
+     - 0 rule violations, 0 shorts, 0 opens of 56,196 signal nets, 950,985 um
+   * - slew and capacitance
+     - no pin over; worst slew 314.2 ps at FF (limit 320)
+   * - clock-pin slew, TT
+     - 59.2 ps (limit 60), 0 of 11,451 pins over
+   * - ``clk`` port registers, SS
+     - within 29.5 ps of the mean arrival of 380.9 ps (limit 62.5)
+   * - IR drop
+     - 2.02% on VSS (14.1 mV), 1.84% on VDD, at 66.80 mW
+   * - cells
+     - 43,807 at synthesis, 39,860 in the final database without buffers and ties, 8,878.0 um2
+
+Every other check passed: DRC, LVS, crossings (17 of 17), gate simulation (24 of 24), equiv, rtl, bench (17 of 17),
+coverage (97.6% lines, 94.4% branches) and mutants (the same two survivors). Timing, power and drop figures rest
+on the typical-only SRAM views and are estimates.
+
+Own checks (``make -k -o build/flow/final.odb -o build/flow/synth.v -o build/flow/cts.odb -o build/flow/route.odb -o
+build/flow/eco.odb -o build/flow/stitch.odb own-checks CHECK_STAGE=final``), all passing:
+
+- Scan shift on all 16 chains (903 shifts), 16 chains of 711 (11,376 scan flops), 2 lockup latches, and no
+  synchronizer first stage on a chain.
+- Four-state run of the final netlist (956 cycles).
+- MBIST on the final netlist: clean, and a stuck bit in one macro of each type sets bit 7, 8 or 13 alone.
+- SLVT 6.5% of 54,464 cells; 5,116 hold buffers, 4.20% of 8,878.0 um2; 59.02% placed, 52.64% at the start; a tree
+  on every clock; check_floorplan.
+
+``make signoff`` had started the own checks itself. Its sub-make is not given ``-o``, and the route stage's stamp
+had changed by b4cb936 and d08cd60, so it began the route stage again from ``flow/route.tcl``. It was stopped before
+it wrote a database (every ``.odb`` kept its time), and the own checks were run with the ``-o`` list above. A clean
+``make`` of one commit does not meet this, since its stamps agree.
+
+The layout picture ``r20_route.png`` was written from R20's final database by the commands of ``make picture``,
+run directly with the final stage's files.

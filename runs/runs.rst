@@ -127,6 +127,8 @@ E15    d50d085  marker pass, box keep-outs,  detailed route  n/a     n/a      n/
                 R19's ECO database, stopped
 E16    4089d9b  marker pass, edge strips,    detailed route  n/a     n/a      n/a    n/a       0        n/a
                 R19's ECO database
+R20    8b8a90a  make signoff, MBIST status,  GDS             +5.3    0        +3.3   0         0        8,878
+                FAIL stale rows, OPEN goal
 =====  =======  ===========================  ==============  ======  =======  =====  ========  =======  ==========
 
 Records:
@@ -193,9 +195,9 @@ Records:
 - R19 and E12: ``r19_full_run.rst`` (R19: sign-off slack on the final database, hold is the worst, in shift at FF;
   DRC is the router's markers in the final database; E12: stopped on DRT-1231)
 - V2: ``v2_mbist_status.rst`` (the new test before and after the RTL change)
-- E13 to E16: ``r20_full_run.rst`` (E13: hold in shift at FF in the ECO stage's eight-scene session, with
-  clock-gate SE at 0, on R19's final database and sign-off's FF parasitics; E14 to E16: the router's markers when
-  the trial ended)
+- R20 and E13 to E16: ``r20_full_run.rst`` (R20: sign-off slack on the final database, hold at FF; E13: hold in
+  shift at FF in the ECO stage's eight-scene session, with clock-gate SE at 0, on R19's final database and sign-off's
+  FF parasitics; E14 to E16: the router's markers when the trial ended)
 - E11: ``e11_eco_split.rst`` (slew at SS on the global-route estimate of the ECO's first slew round; no timing)
 - T10: ``t10_route_slew.rst`` (slack, hold and overflow on the global route after the second round)
 - T8: ``t8_port_registers.rst`` (the tree stage's port-register moves on a copy of R14's stitched database;

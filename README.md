@@ -7,7 +7,7 @@ predictions predicts each pair from the one two before. The unit holds 14 SRAM m
 credit-based refill channel, a fetch queue of 16 entries, an APB3 register block, an IEEE 1149.1 TAP and a March
 C- MBIST engine, and is implemented flat in ASAP7 as the level `ifu`.
 
-![routed layout of run R19: macros grey, cells by threshold-voltage flavour](runs/r19_route.png)
+![routed layout of run R20: macros grey, cells by threshold-voltage flavour](runs/r20_route.png)
 
 The strip holds four bank groups of two data macros each, with the tag and target-table macros in the centre column
 and the read slices of each group in its channel. The cell band runs along the south edge under the macros, with the
@@ -39,85 +39,76 @@ test. These changes have been made since:
 
 The outline stays as frozen.
 
-The latest complete full run is R19 (record `runs/r19_full_run.rst`), the first layout of the RTL mended at a86afcc:
-`make signoff` from a clean clone beside the locked limits with an empty build folder, in one pass, flow of a86afcc
-(the clone was brought to cc3aa16 during the route stage, which changes only the crossing list and the records).
-Sign-off ended "SIGNOFF FAIL ifu (not signed off): 24 passed; failed: routing, slack, electrical; open: goals".
-`electrical` failed only on its stale pending row, since no pin is over the slew or capacitance limit, and that row
-is now removed. The pending list has a row for each of the three misses (two router markers, one hold miss of 9.3 ps
-in shift at FF, and the redirect latency during a fill write burst). A run of sign-off's electrical, slack and
-routing checks alone on R19's final database with this list read electrical PASS and slack and routing OPEN. The
-figures below are R19's (flow of a86afcc) unless a row names another run. Every power, drop and timing figure rests
-on the typical-only SRAM views and is an estimate.
+The latest full run is R20 (record `runs/r20_full_run.rst`), the first layout of the current RTL (commit 8b8a90a,
+with the `MBIST_STATUS` change above). It is `make FLOW_THREADS=12 route` from a clean clone of 8b8a90a beside the
+locked limits with an empty build folder, then `make -o build/flow/route.odb FLOW_THREADS=12 signoff` in the same
+clone at d08cd60. Two commits changed the route stage's last session while R20 ran. b4cb936 takes the derating off
+M6 in the last global route, which had overflowed M6 by 59 over the centre column. d08cd60 leaves at most two
+regions over capacity by one track to the detailed router. That session was run again by hand in the clone, and the
+sessions before it were unchanged, so R20's route is what a clean `make` of d08cd60 gives. The own checks were run
+by `make -o ... own-checks CHECK_STAGE=final`. The sub-make inside `make signoff` had begun to rebuild the route
+stage, whose stamp the two commits had changed, and was stopped before it wrote a database.
 
-**R19 is not a layout of the current RTL.** Commit 8b8a90a changed the MBIST engine and added a synchronizer (the
-`MBIST_STATUS` change above), and no layout of that RTL has been signed off yet. Run R20 (record
-`runs/r20_full_run.rst`) is `make route` from a clean clone of 8b8a90a, then `make -o build/flow/route.odb signoff`
-in the same clone at d08cd60. The last session of its route stage was run again by hand after b4cb936 and d08cd60
-changed it. On R20's stitched database, sign-off's crossings (17 of 17), gate simulation (24 of 24), equiv and rtl
-pass. Its detailed route converged with no marker. Its ECO stage was still running when this was written, so R20
-has no final database, sign-off or own-check figure here.
+R20 uses the ECO stage's three changes since R19, each first tried on copies of R19's databases. Registers behind
+clock gates are now timed in shift and capture (trial E13: the endpoint of R19's hold miss had no path in the ECO's
+sessions). A route that ends with markers routes the marked nets again (trial E14). A marker against a macro's edge
+keeps the next route off that stretch of the edge (trials E15 and E16). In R20 the ECO's route ended with no marker,
+so the marker pass did not run.
 
-Three changes to the ECO stage since R19 were tried on copies of R19's databases, and R20 is the first full run to
-use them:
-registers behind clock gates are now timed in shift and capture (trial E13: the endpoint of R19's hold miss had no
-path in the ECO's sessions), a route that ends with markers routes the marked nets again (trial E14), and a marker
-against a macro's edge keeps the next route off that stretch of the edge (trials E15 and E16; E16 routed `net7310`
-with no marker).
+Sign-off of R20 ended "SIGNOFF FAIL ifu (not signed off): 25 passed; failed: routing, slack; open: goals". Routing
+and slack failed only on their R19 rows in `signoff/pending`, under which nothing failed (0 markers, 0 shorts, 0 opens;
+hold met in every mode and corner), and those rows are now removed. The one miss left is the redirect latency during
+a fill write burst (`open: goals`). The figures below are R20's (RTL of 8b8a90a, flow of d08cd60) unless a row names
+another run. Every power, drop and timing figure rests on the typical-only SRAM views and is an estimate.
+
+R19 (record `runs/r19_full_run.rst`, RTL of a86afcc) is the run before. It failed on two router markers of
+`net7310` and a hold miss of 9.3 ps in shift at FF.
 
 ## Targets and results
 
 | target (specification) | measured | run, commit |
 | --- | --- | --- |
-| one group per cycle on the sustained workload (1000 per 1000 cycles) | 1000 | R19 sign-off, bench `+test=workload` |
-| redirect to first group within 8 cycles | 18 edges, from a redirect accepted during two fill write bursts that run back to back (12 with one burst, 6 with no fill); not met, listed in `signoff/pending` | R19 sign-off, bench `+test=workload` |
-| 800 MHz, setup at SS 0.63 V 100 C, 40 ps uncertainty, 5% OCV | +23.3 ps in func, +23.3 ps in capture, +88.5 ps in mbist, +203.6 ps in shift; estimate; met | R19, a86afcc |
-| hold at SS and FF, 10 ps uncertainty | +1.3 ps at FF, +13.2 ps at TT and +16.3 ps at SS in func, capture and mbist; in shift -9.3 ps at FF (1 of 35,752 endpoints, `scan_en` to `u_back.u_fetch_queue.gen_entry[15].stored[324]`/SE), +4.7 ps at TT, +16.3 ps at SS; estimate; not met in shift | R19, a86afcc |
-| port budgets (redirect, update 600 ps; decode 500 ps; refill 550/450 ps; APB 4 ns; JTAG 8 ns) | in every mode's SDC from the mean clock arrival; sdc, constrained and exceptions pass; the 948 `clk` port registers within 30.9 ps of the mean at SS (limit 62.5 ps) | R19, a86afcc |
-| four modes: func, shift, capture, mbist | one SDC each; all four timed by sign-off on the routed, extracted layout | R19, a86afcc |
-| about 50,000 cells | 44,083 at synthesis, 53,975 in the final database; 46,240 at the frozen RTL | R19, a86afcc; 454a89b |
-| 3:1 outline at 53% starting utilization, fixed at RTL freeze | die 351.648 x 117.180 um (41,206 um2, 3.001:1), core 39,199 um2 at 53.1%; 58.62% placed | R19, frozen at 454a89b |
-| signal routing on M1 to M7, power from bumps on a 50 um pitch | M2 to M7 signals, 947,299 um, 791,467 vias; three global routes without overflow; detailed route without a marker; the ECO's route left 2 M2 spacing markers of `net7310` against a macro obstruction, which sign-off's routing check counts; not met | R19, a86afcc |
-| SLVT at most 28% of cells | 6.5% of 53,975 cells | R19, own check |
-| hold buffers under 10% of cell area | 4,918 buffers, 358.7 of 8,719.4 um2 of cells, 4.11% | R19, own check |
-| 16 chains within 10 flip-flops, lockups at clock changes | 16 chains of 710 or 711 scan flip-flops, 2 lockup latches at the clk and pclk crossings, in clock-leaf order; scan shift passes on every chain of the final netlist (903 shifts) | R19, own checks |
-| no control output unknown after reset, four-state, on the final netlist | passes on the final netlist (956 cycles) | R19, own check |
-| March C- on 14 macros, per-macro fail bit through the TAP, on the final netlist | passes in sign-off's gate simulation (24 of 24); the own check on the final netlist passes clean, and a stuck bit in one macro of each type sets exactly that macro's fail bit (bits 7, 8 and 13) | R19 |
-| static IR drop within 2.4% at the workload power (3% at 1.25 times) | 1.99% (13.95 mV) at 66.90 mW, with the bump centres as sources; estimate; met | R19, a86afcc |
-| clock tree | clock-pin slew 41.7 ps at TT (limit 60 ps), 0 of 11,449 pins over; port-register skew passes in every mode; `clk` mean arrival 423.4 ps at SS; met | R19, a86afcc |
-| every crossing and asynchronous input with a listed scheme; no unlisted latch | crossings (1,334) and structure pass on the final netlist | R19 |
-| netlist equal to the synthesized one and to the RTL | equiv and rtl pass on the final netlist | R19 |
-| bench, coverage, mutants | bench 17 of 17 items; coverage (97.6% lines, 94.4% branches) and mutants (29 of 30, 19 of 20 in control logic) pass, with the survivors listed in `runs/m1_mutants.rst` | R19 sign-off |
-| slew, capacitance and port buffers | no pin over the 320 ps slew limit in any mode or corner (worst 298.2 ps at SS), none over the capacitance limit; every port buffered; met | R19, a86afcc |
-| DRC and LVS clean | DRC passes (no class beyond a stock block's) and LVS passes | R19, a86afcc |
+| one group per cycle on the sustained workload (1000 per 1000 cycles) | 1000 | R20 sign-off, bench `+test=workload` |
+| redirect to first group within 8 cycles | 18 edges, from a redirect accepted during two fill write bursts that run back to back (12 with one burst, 6 with no fill); not met, listed in `signoff/pending` | R20 sign-off, bench `+test=workload` |
+| 800 MHz, setup at SS 0.63 V 100 C, 40 ps uncertainty, 5% OCV | +5.3 ps in func and capture, +5.6 ps in mbist, +306.2 ps in shift; estimate; met | R20, 8b8a90a |
+| hold at SS and FF, 10 ps uncertainty | +3.3 ps at FF, +13.0 ps at TT and +20.5 ps at SS in every mode; estimate; met | R20, 8b8a90a |
+| port budgets (redirect, update 600 ps; decode 500 ps; refill 550/450 ps; APB 4 ns; JTAG 8 ns) | in every mode's SDC from the mean clock arrival; sdc, constrained and exceptions pass; the 948 `clk` port registers within 29.5 ps of the mean at SS (limit 62.5 ps) | R20, 8b8a90a |
+| four modes: func, shift, capture, mbist | one SDC each; all four timed by sign-off on the routed, extracted layout | R20, 8b8a90a |
+| about 50,000 cells | 43,807 at synthesis, 54,464 in the final database (39,860 without buffers and ties); 46,240 at the frozen RTL | R20, 8b8a90a; 454a89b |
+| 3:1 outline at 53% starting utilization, fixed at RTL freeze | die 351.648 x 117.180 um (41,206 um2, 3.001:1), core 39,199 um2; 52.64% at the start, 59.02% placed | R20, frozen at 454a89b |
+| signal routing on M1 to M7, power from bumps on a 50 um pitch | M2 to M7 signals, 950,985 um; the last global route with no overflow on any layer, two two-dimensional regions over by one track left to the detailed router; detailed route and the ECO's route without a marker; sign-off's routing check: 0 rule violations, 0 shorts, 0 opens | R20, d08cd60 |
+| SLVT at most 28% of cells | 6.5% of 54,464 cells | R20, own check |
+| hold buffers under 10% of cell area | 5,116 buffers, 373.0 of 8,878.0 um2 of cells, 4.20% | R20, own check |
+| 16 chains within 10 flip-flops, lockups at clock changes | 16 chains of 711 scan flip-flops (11,376), 2 lockup latches at the clk and pclk crossings, in clock-leaf order; scan shift passes on every chain of the final netlist (903 shifts) | R20, own checks |
+| no control output unknown after reset, four-state, on the final netlist | passes on the final netlist (956 cycles) | R20, own check |
+| March C- on 14 macros, per-macro fail bit through the TAP, on the final netlist | passes in sign-off's gate simulation (24 of 24); the own check on the final netlist passes clean, and a stuck bit in one macro of each type sets exactly that macro's fail bit (bits 7, 8 and 13) | R20 |
+| static IR drop within 2.4% at the workload power (3% at 1.25 times) | 2.02% on VSS (14.1 mV) and 1.84% on VDD at 66.80 mW, with the bump centres as sources; estimate; met | R20, 8b8a90a |
+| clock tree | clock-pin slew 59.2 ps at TT (limit 60 ps), 0 of 11,451 pins over; port-register skew passes in every mode; `clk` mean arrival 380.9 ps at SS; met | R20, 8b8a90a |
+| every crossing and asynchronous input with a listed scheme; no unlisted latch | crossings (17 of 17 items) and structure pass on the final netlist | R20 |
+| netlist equal to the synthesized one and to the RTL | equiv and rtl pass on the final netlist | R20 |
+| bench, coverage, mutants | bench 17 of 17 items; coverage (97.6% lines, 94.4% branches) and mutants (29 of 30, 19 of 20 in control logic) pass, with the survivors listed in `runs/m1_mutants.rst` | R20 sign-off |
+| slew, capacitance and port buffers | no pin over the 320 ps slew limit in any mode or corner (worst 314.2 ps at FF), none over the capacitance limit; every port buffered; met | R20, 8b8a90a |
+| DRC and LVS clean | DRC passes (no class beyond a stock block's) and LVS passes | R20, 8b8a90a |
 
 ## What is closed and what is open
 
-Closed: setup in every mode and corner, hold in func, capture and mbist, slew and capacitance, clocks, IR drop,
-power, DRC and LVS of R19, and every own check on its final database; the specification and review table (`doc/`), protocol models of the refill channel and
-the fill pipeline (`model/`), the RTL (`rtl/`), the self-checking testbench with its reference model (`tb/`), the
-constraints for all four modes (`constraints/`), the flow (`flow/`), the hand-off views with a read-back each
-(written and read back inside R19's `make signoff`), and a smallest reproduction of the timer's wrong worst slack
-after cell swaps (record `runs/e3_eco_guard.rst`; the ECO decides only from the path search and a new session).
+Closed: setup and hold in every mode and corner, routing, slew and capacitance, clocks, IR drop, power, DRC and LVS
+of R20, and every own check on its final database; the specification and review table (`doc/`), protocol models of
+the refill channel and the fill pipeline (`model/`), the RTL (`rtl/`), the self-checking testbench with its
+reference model (`tb/`), the constraints for all four modes (`constraints/`), the flow (`flow/`), the hand-off views
+with a read-back each (written and read back inside R20's `make signoff`), and a smallest reproduction of the
+timer's wrong worst slack after cell swaps (record `runs/e3_eco_guard.rst`; the ECO decides only from the path
+search and a new session).
 
-Open, each with a row in `signoff/pending`:
+Open, with a row in `signoff/pending`: the redirect latency, 18 edges against the eight-cycle limit when a redirect
+meets fill write bursts (specification, Pipeline).
 
-- Routing: 2 M2 spacing markers of `net7310` against the obstruction of `u_front.u_bank_group_0.u_ram_lo.u_macro`,
-  left by the ECO's first route after its 64 iterations. No later ECO route ran, since the next slew round found no
-  pin over the limit. A route of that net alone (trial E12) stopped on a pin without access point; the ECO's new
-  marker pass, with the router kept off that stretch of the macro's edge, routed it with no marker (trial E16).
-- Hold in shift at FF: -9.3 ps on one `scan_en` endpoint behind a fetch-queue clock gate. The ECO's own session read
-  +5.4 ps there, because it timed no register behind a clock gate in shift and capture; the ECO stage now does
-  (trial E13).
-- Redirect latency: 18 edges against the eight-cycle limit when a redirect meets fill write bursts (specification,
-  Pipeline).
+Weak margins on R20, read and left as they are: setup at SS is +5.3 ps, and the clock-pin slew is 59.2 ps against
+its 60 ps limit (R19: +23.3 ps and 41.7 ps).
 
-Open without a pending row, since it concerns no signed-off layout: the layout of the current RTL (commit 8b8a90a),
-whose run R20 had not reached sign-off when this was written.
-
-The release: `signoff run signoff/ifu.toml --release` has not been run on R19. The last release run was on R16's
+The release: `signoff run signoff/ifu.toml --release` has not been run on R20. The last release run was on R16's
 final database (record `runs/l1_release_run.rst`), of the RTL before a86afcc. The block is not signed off, so no
-commit is tagged `v1.0`; the hand-off is R19's final database and views, with the verdict above.
+commit is tagged `v1.0`; the hand-off is R20's final database and views, with the verdict above.
 
 Review row RV2-3 (the logic between the macros, observed through the wrapper bypass registers) stays open: its
 stuck-at coverage is not measured. No installed tool measures it; the served package fault-dft reached 82.8% on one
