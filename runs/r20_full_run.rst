@@ -113,7 +113,11 @@ Final database and sign-off. The final stage, the views with their read-back and
 --record`` (at -j 8) ran inside ``make signoff``. Sign-off ended "SIGNOFF FAIL ifu (not signed off): 25 passed;
 failed: routing, slack; open: goals". Each failure was only a pending row of R19 under which nothing failed. Slack
 read "nothing fails under the pending row ifu:slack:hold/shift/FF: remove the row", and routing read the same for
-``ifu:routing:rules/Metal_Spacing/M2``. Both rows are removed. Figures from sign-off:
+``ifu:routing:rules/Metal_Spacing/M2``. Both rows are removed. With the new list, ``signoff run --only
+slack,routing,goals`` on R20's final database read slack PASS (84 of 84) and routing PASS (6 of 6). Goals ended in
+error there, "this run measured no figure bench_groups_per_kcycle", since its figures come from the bench and the
+size check, which that run leaves out; in the full run goals read OPEN on the redirect latency alone. Figures from
+sign-off:
 
 .. list-table::
    :header-rows: 1

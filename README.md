@@ -57,7 +57,9 @@ so the marker pass did not run.
 
 Sign-off of R20 ended "SIGNOFF FAIL ifu (not signed off): 25 passed; failed: routing, slack; open: goals". Routing
 and slack failed only on their R19 rows in `signoff/pending`, under which nothing failed (0 markers, 0 shorts, 0 opens;
-hold met in every mode and corner), and those rows are now removed. The one miss left is the redirect latency during
+hold met in every mode and corner), and those rows are now removed. With the new list, `signoff run --only
+slack,routing,goals` on R20's final database read slack PASS and routing PASS; goals could not be judged there,
+since its figures come from checks that the partial run leaves out. The one miss left is the redirect latency during
 a fill write burst (`open: goals`). The figures below are R20's (RTL of 8b8a90a, flow of d08cd60) unless a row names
 another run. Every power, drop and timing figure rests on the typical-only SRAM views and is an estimate.
 
